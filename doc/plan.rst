@@ -1,0 +1,334 @@
+Media flow timing analyzer specification
+========================================
+
+The media flow timing analyzer (``mfta``) measures how each media flow of an IP broadcast test instrument drifts
+against the PTP-disciplined time base. The packet parser hands us one record per media packet. We convert its arrival
+time into the flow's media clock ticks, run a second-order tracking loop per flow, count wander, drift and
+timestamp-to-arrival latency into per-flow histograms, and send threshold events to the capture controller. The host
+reads the histograms and sets rates, gains and thresholds over a slow asynchronous register port.
+
+The block is one flat level, top module ``mfta``, in IHP SG13G2 at 130 MHz. The ports and registers are given in the
+Media flow timing analyzer interface; this document gives the function and the implementation behind them.
+
+Units
+-----
+
+===================  ==========  ===============  ======================================================
+Unit                 Module      Count            Job
+===================  ==========  ===============  ======================================================
+intake               mfta_intake 1                input register at the west edge, lane steering, queues,
+                                                  ``rec_ready``, drop and record counters
+lane issue           mfta_issue  per lane         frame timing, flow configuration, last arrival and gap,
+                                                  long-gap steps, host operation and clear sequencing
+rate converter       mfta_rate_conv per lane      class rates, arrival times rate (pipelined multiply),
+                                                  measured offset
+tracking loop        mfta_loop   per lane         32 flow states in flops, L0 read-ahead, L1 and L2,
+                                                  bypass, gains
+bin stage            mfta_bin    per lane         shifts, log-scale bins, thresholds, alarm bits
+histogram engine     mfta_hist_engine 3 per lane  read-modify-write of one 512x64 SRAM, forwarding, clears
+event generator      mfta_event_gen 1             one queue of 8 a lane, round-robin onto the event port
+register port        mfta_reg_port 1              ``reg_clk`` side of the crossing, host handshake
+register core        mfta_reg_core 1              ``clk`` side of the crossing, global registers, host
+                                                  operations into the lanes
+===================  ==========  ===============  ======================================================
+
+Kit cells stand behind wrappers: ``sram_512x64`` (RM_IHPSG13_1P_512x64_c2_bm_bist with its BIST pins tied off and
+``A_DLY`` tied high), ``clock_gate`` (sg13g2_slgcp_1), ``sync_2ff`` and ``reset_sync``. The sizing parameter ``LANES``
+(2 to 5) sits at the top, and each lane adds 32 flows and three SRAMs.
+
+Record and lanes
+----------------
+
+A record is ``{flow[7:0], arrival_ns[63:0], rtp_ts[31:0], flags[7:0]}``. ``flow[7:5]`` is the lane and ``flow[4:0]`` the
+flow within it. The parser ties each 10GbE port to one lane, so four lanes carry the eight-port minimum-frame worst case
+of 119 M records/s with margin.
+
+The intake registers every record at the port. One cycle later it is written into its lane's queue of four entries, or
+dropped and counted when its lane is not below ``LANES``. ``rec_ready`` is a flop. It is high when the core is out of
+reset and clear, and every lane queue has room for the record in the input register, the record that may be accepted
+at this edge and one more. A lane that has just issued frees an entry in the same cycle.
+
+Each lane runs in frames of two cycles, counted from the end of its own reset. The lanes' reset synchronizers release
+on the same edge or one apart, so frames of different lanes may be out of step by a cycle, which nothing outside the
+lane can see. At each frame start the lane issues at most one operation, in this order of priority:
+
+1. a host operation for the lane, or the next word of a clear in progress;
+2. the step, or the record, at the head of the queue;
+3. nothing.
+
+Past issue the lane pipeline never stalls, so every effect of an operation comes a fixed number of cycles after its
+issue. Back pressure exists only at ``rec_ready``.
+
+Issue of a record
+~~~~~~~~~~~~~~~~~
+
+At issue the lane reads the flow's configuration (enable and class), its ``first`` bit and its last arrival, kept in
+512 ns units as a 32-bit count ``last``. With ``now = arrival_ns[40:9]`` the difference ``diff = now - last`` is taken
+modulo 2^32. The first row that applies decides:
+
+==============================================  ===============================================================
+Case                                            Operation issued
+==============================================  ===============================================================
+flow disabled                                   a record that changes nothing
+``first`` set, or ``diff`` from 2^17 to 2^31-1  with ``ts_first`` set, a first record, ``first`` cleared and
+                                                ``last = now``; otherwise a record that changes nothing
+``diff`` from 2^31 up (a reordered packet)      a record with gap 0; ``last`` unchanged
+``diff`` from 4096 to 2^17 - 1                  a step with gap 4095 and ``last = last + 4095``; the record stays
+                                                at the head of the queue
+``diff`` up to 4095                             a record with gap ``diff``; ``last = now``
+==============================================  ===============================================================
+
+The ``first`` bit lives in the issue stage, where operations of a lane pass one at a time in frame order, so a record
+issued in the frame right after an initialisation sees it. Reset and every initialisation set it.
+
+The steps keep the 12-bit gap of the loop exact for flows whose packets are up to 2^17 x 512 ns (67 ms) apart, such as
+one ancillary packet a video frame. A step advances the phase by drift times 4095 and changes nothing else. Longer
+silences restart the flow.
+
+Records with ``ts_first`` clear are coast records. All packets of a video frame carry one RTP timestamp while their
+arrival times advance, so only the first packet of each timestamp measures the offset. A coast record advances the
+phase by drift times gap and has no wander or drift sample.
+
+Lane pipeline
+-------------
+
+Cycle 0 is the first cycle in which the operation stands in the issue register. Frames are cycles 0 and 1, 2 and 3, and
+so on. The table is the latency of every stage and is held exactly; later restructuring must keep it.
+
+=====  ============  ========================================================================
+Cycle  Stage         Work
+=====  ============  ========================================================================
+0      issue         operation register; flow one-hot; class rate selected
+1-3    multiply      arrival times rate, partial products, compression and final add
+4      offset        measured offset = ticks - RTP timestamp
+5      L0            read-ahead of the flow's phase and drift through the 32:1 mux
+6      L1            bypass select, drift times gap, predicted phase, error
+7      L2            gain shifts, phase and drift updates; write to the flow entry and the
+                     bypass register at the end of the cycle
+8      bin           shifts and log-scale bins of the three samples
+9      alarm         threshold compares, changed mask, event formed
+10     queue         event into the lane's event queue; alarm bits committed at the end of the
+                     cycle. SRAM read (first cycle of the frame)
+11     capture       SRAM data into the capture flops next to the DOUT pins
+12     increment     forwarding select, saturating increment; write register loaded
+13     write         SRAM write (second cycle of the frame)
+=====  ============  ========================================================================
+
+A record accepted at the port at edge ``t`` is in the lane queue from cycle ``t + 1``, and is issued at the next frame
+start from cycle ``t + 2`` on when it is at the head of the queue and no host operation waits. Its event is in the
+event generator's output register two cycles after the queue stage at the earliest. A host read's data leaves the lane
+in cycle 13.
+
+Host operations
+~~~~~~~~~~~~~~~
+
+Host operations travel down the lane pipeline in a frame that carries no record, with their address and data in the
+record's fields. Each stage acts on the registers it owns as the operation passes:
+
+- issue: ``FLOW_CONFIG`` (enable, class), the ``first`` bits and the clear sequence;
+- rate converter: ``RATE_LO`` holding register and the class rates;
+- tracking loop: ``GAIN``, and the flow state (initialisation at L2, reads at L1 after the bypass);
+- bin stage: ``SHIFT``, ``THRESH`` and the alarm bits;
+- engines: histogram reads and clear words.
+
+A read picks up its data at the stage that owns the register and carries it to cycle 13, where the lane hands it to the
+register core. A write of ``FLOW_CONFIG`` with ``enable`` set updates the configuration and sets ``first`` at issue,
+and clears the flow's phase and drift at L2, through the bypass like a record. A ``CLEAR`` write is expanded at
+issue into one clear word a frame (512 for ``all``, else 16), all of them ahead of records. The register core completes
+the access when the operation, or the last clear word, leaves cycle 13.
+
+Number formats
+--------------
+
+=============  ========================  =======================================================================
+Quantity       Format                    Notes
+=============  ========================  =======================================================================
+arrival        64 bits unsigned, ns      from the PTP epoch (about 1.8e18 ns today)
+rate           Q0.64 unsigned            ticks per ns, per class
+ticks          32.16 unsigned            media clock ticks modulo 2^32
+measured       32.16 signed              ticks minus ``rtp_ts``, modulo 2^32 ticks
+phase          32.32 signed              predicted offset
+drift          16 bits signed            2^-32 ticks per 512 ns; 1 ppm at 90 kHz is 198
+gap            12 bits unsigned          512 ns units
+kp, kd         5 bits                    right shifts of the error
+=============  ========================  =======================================================================
+
+Rate conversion
+~~~~~~~~~~~~~~~
+
+``ticks`` is bits 95:48 of the product ``arrival x rate``, with the partial products of the columns below 44 left out:
+
+``ticks = ((arrival * rate - low) mod 2^96) >> 48``, where ``low`` is the sum of ``a[i] * r[j] * 2^(i+j)`` over all
+``i + j < 44``.
+
+Columns above 95 are not built either, because they do not reach the kept bits. Leaving out the low columns costs less
+than 45 x 2^44 / 2^64 = 4.3e-5 tick, and the Q0.64 rate is within 2^-65 ticks per ns of the true rate, which is 0.05
+tick at 1.8e18 ns. The offset is therefore within 0.1 tick anywhere in the epoch. A Q0.40 rate would put it seconds off.
+
+``measured = ticks - {rtp_ts, 16'b0}`` modulo 2^48, read as signed.
+
+Tracking loop
+-------------
+
+Each lane holds 32 flow states in flops: phase (64 bits) and drift (16). An operation's L1 takes the
+state from the bypass register when the operation one frame earlier wrote the same flow, and otherwise from its L0
+read-ahead. L0 always misses the write of the frame just before it, because that write lands at the end of the cycle in
+which L0 reads. Writes two or more frames old are in the flops.
+
+With ``m = {measured, 16'b0}`` (32.32) and the state ``(phase, drift)``:
+
+- ``predicted = phase + drift * gap`` (the product sign-extended to 64 bits, added without a shift)
+- ``error = m - predicted`` (64 bits, wrapping)
+
+=================  ============================  ===================================  ===========
+Operation          New phase                     New drift                            Samples
+=================  ============================  ===================================  ===========
+record             ``predicted + (error >>> kp)``  ``sat16(drift + (error >>> kd))``  all three
+coast record       ``predicted``                 ``drift``                            latency
+first record       ``m``                         0                                    latency
+step               ``predicted`` (gap 4095)      ``drift``                            none
+disabled           unchanged                     unchanged                            none
+initialisation     0                             0                                    none
+=================  ============================  ===================================  ===========
+
+``>>>`` is an arithmetic shift and truncates toward minus infinity. ``sat16`` saturates to -32768 and 32767. The wander sample is ``error``, the drift sample is the new
+drift and the latency sample is ``measured``.
+
+The recursion closes over L1 and L2, two cycles of 7.692 ns. The gap and the measured offset depend on no loop result,
+so they are computed upstream. L2 keeps at least 0.8 ns of setup slack at the slow corner in this revision, for the
+rounding that a later revision adds to the drift update.
+
+Histograms
+----------
+
+A sample ``v`` is shifted right arithmetically by its class's shift for the kind (0 to 63). From the shifted ``s`` (sign
+``g``), the magnitude ``u`` is ``s`` for ``g = 0`` and ``~s`` for ``g = 1``, and the level ``k`` is 0 for ``u = 0``
+and ``min(15, floor(log2 u) + 1)`` otherwise. The bin is ``{g, k[3:0]}``, so bin 0 holds 0, bin 1 holds 1, bin 2 holds 2
+and 3, bin 15 holds 2^14 and above, and bins 16 to 31 mirror them for -1, -2 and -3, and so on. Wander samples are 64
+bits, drift samples 16 and latency samples 48.
+
+Each engine owns one 512x64 single-port SRAM. A word holds two adjacent 32-bit bins, so the address is
+``{flow[4:0], bin[4:1]}`` and ``bin[0]`` selects the half (0 the low half). Counts saturate at 2^32 - 1.
+
+The SRAM's clock-to-output is 6.48 ns at the slow corner (6.8 ns derated), so DOUT goes straight into flops placed next
+to the pins and nothing else is in that cycle. Per operation the engine reads in cycle 10 (the first cycle of a frame),
+captures in cycle 11, increments in cycle 12 and writes in cycle 13 (the second cycle of the next frame). Reads and
+writes fall on opposite cycles of the frame and never collide.
+
+The next frame's operation reads its word before the earlier write lands. The write register therefore holds the whole
+64-bit word (the incremented half and the other half as read), the SRAM writes the whole word, and in cycle 12 an
+operation whose word address matches the operation of the frame before takes that write register in place of the
+captured data. Forwarding one count on a word match would put bin 12's count into bin 13. A write two frames old is in
+the SRAM when the read happens, so one level of forwarding is enough. Host reads and clear words follow the same
+schedule and see the same forwarding.
+
+An engine's operation counts only when its sample exists and ``freeze`` is clear. Clear words write zero words.
+After the core reset each engine clears all 512 words, one a frame, before the block takes records or register
+accesses (about 1,030 cycles). A read just after the reset can therefore never see a count from before it.
+
+Alarms and events
+-----------------
+
+Alarm bits (wander, drift, latency) for each flow sit in the bin stage. In cycle 9 each kind with a sample is compared
+with the class's set and clear levels (Media flow timing analyzer interface, Alarms), and where any alarm would change
+one 64-bit event is formed. In cycle 10 the event enters the lane's queue if it has room, and only then are the alarm
+bits written. A full queue drops the event and counts it, the alarm bits keep their old values, so the flow's next
+record finds the change again, and the lane's next queued event carries ``lost``. A record two cycles later reaches
+cycle 9 after the write, so it compares against the committed bits.
+
+First records and coast records change no wander or drift alarm, since they have no such sample, but their latency
+sample counts. A step common to every flow makes one event a record, 29.8 M/s a lane at the eight-port worst case,
+which the round-robin share of 32.5 M/s a lane carries.
+
+The event generator serves the lanes round-robin, one event a cycle, from an output register that holds ``evt_valid``
+and ``evt_data``.
+
+Register port and crossing
+--------------------------
+
+The crossing between ``reg_clk`` and ``clk`` is a four-phase handshake. On the ``reg_clk`` side the port takes a host
+request (when its done input is low), holds address, write flag and data in registers without reset, and raises a
+request level. The core synchronizes it, samples the held fields (stable by then), serves the access and raises a done
+level with the read data in a holder without reset. The port synchronizes done, loads ``reg_rdata``, raises ``reg_ack``
+and drops its request. The core then drops done, and the port waits for done to fall before it takes the next request.
+Both synchronized levels and the held fields are bounded by ``set_max_delay`` within one ``clk`` period.
+
+The core remembers a fall of the synchronized request while it serves an access. It then completes the access
+without raising done, and treats a later high request as a new access. This is what keeps an old done from
+acknowledging a new request after ``reg_rst_n``.
+
+Clocks, resets and modes
+------------------------
+
+============  =============  ======================  =================================================
+Clock         Period         Uncertainty setup/hold  Notes
+============  =============  ======================  =================================================
+``clk``       7.692 ns       0.23 / 0.05 ns          insertion at most 3.0 ns, skew at most 0.6 ns
+``reg_clk``   20 ns          0.6 / 0.05 ns           asynchronous to ``clk``
+both, shift   40 ns          as above                mode ``shift``
+============  =============  ======================  =================================================
+
+Modes are ``func`` and ``shift``. Capture runs at speed under ``func`` timing. Clock gates are one per lane and one per
+histogram engine, with ``scan_en`` on their test enable. Their enables come from flops one stage ahead, because the gate
+sits high in the tree and its enable has less than a cycle. The flow-state banks take clock gates inferred by synthesis.
+
+``rst_n`` resets the ``clk`` domain through one reset synchronizer for the shared logic and one in each lane.
+``reg_rst_n`` resets the ``reg_clk`` domain through its own. Both assert asynchronously. ``scan_mode`` bypasses the
+synchronizers. What each reset does alone is in the Media flow timing analyzer interface (Resets).
+
+Minimum lengths:
+
+- ``rst_n``: 4 ``clk`` cycles. The assertion reaches every flop at once, but each reset synchronizer must hold low for
+  two edges after ``rst_n`` returns for its output to release cleanly, and the done level must stay low long enough for
+  the port's two-stage synchronizer to see it fall (one ``reg_clk`` period is 2.6 ``clk`` cycles). Four cycles cover
+  the synchronizer and the done flop is then held low by the clear that follows for over 1,000 cycles.
+- ``reg_rst_n``: 2 ``reg_clk`` cycles. The port's request stays low for the reset and two more ``reg_clk`` cycles of
+  synchronizer release, at least 80 ns or 10 ``clk`` cycles, while the core needs three ``clk`` cycles to see it fall
+  (two synchronizer stages and its own sample).
+
+Scan
+----
+
+Every flop is a scan flop (sg13g2_sdfrbpq, or sdfrbp where both outputs serve). Sixteen chains, ``scan_in[15:0]`` to
+``scan_out[15:0]``, are stitched by location after global placement. Chains 14 and 15 hold the ``reg_clk`` flops. No
+chain ends on a synchronizer's first stage. The SRAM capture flops take DOUT without a bypass mux, because that cycle
+has no room for one, so the SRAM shadow is not covered by scan.
+
+Floorplan
+---------
+
+Data flows west to east and the lanes are horizontal bands. Records enter on the west edge, events leave on the east,
+the register port and the clocks sit on the north edge (``clk`` at the middle, ``reg_*`` west of it) and the scan ports
+on the south.
+
+Each lane's three SRAMs form a row (3 x 784.48 um = 2353 um with two 80 um channels), facing the lane's logic with their
+pin edge: lane 0 below row 0 (R0, pins down), lane 1 above row 1 (MX, pins up), lane 2 below row 2 (R0) and lane 3
+above row 3 (MX). Rows 1 and 2, and rows 0 and 3, do not touch: lanes 1 and 2 share the middle band, lanes 0 and 3 have
+the bottom and top bands. The west corridor (about 360 um) holds the intake and reaches lanes 0 and 3, the east
+corridor (about 320 um) holds the event generator.
+
+Sizes, from the plan's estimate until the first synthesis replaces it:
+
+- SRAM area: 12 x 784.48 x 191.34 um = 1.80 mm2.
+- Cells at synthesis about 2.2 mm2, about 2.4 mm2 on the final layout after the tree and repair.
+- Core at 62%: (1.80 + 2.4) / 0.62 = 6.8 mm2, about 3190 x 2130 um at 3:2, and the die 10 um larger on each side.
+- Bands: the core height less two SRAM pairs and their halos (4 x 191.34 + 100 um) leaves about 1265 um, split 315,
+  630 and 315 um.
+
+Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the SRAM channels. Macros sit on the
+manufacturing grid in R0 or MX only. The grid has Metal1 rails, Metal5 horizontal straps that also cross the SRAM supply
+pins on Metal4, TopMetal1 vertical straps and block supply pins on TopMetal1. TopMetal2 carries nothing of ours. Static
+IR drop stays within 2.5% on each rail. Signals route on Metal1 to Metal5.
+
+Timing budget
+-------------
+
+- The loop gets two stages of 7.692 ns less 0.23 ns uncertainty, clock-to-output, setup and 5% derate, about 6.3 ns of
+  logic each.
+- SRAM read: 6.8 ns derated leaves about 0.35 ns. The SRAM clock pins are on an early branch of the tree, up to 0.3 ns
+  ahead of the engine flops and inside the 0.6 ns skew, split close to the SRAMs.
+- SRAM inputs have about 1 ns of hold at the slow corner and need a delay cell each; the early SRAM clock helps there
+  too.
+- Port flops sit within about 100 um of their pins.
+- Clock insertion is estimated at 2.6 to 3.3 ns to the far corners against the 3.0 ns limit, so a trial tree on the
+  placed trial netlist measures it before the floorplan is settled.
