@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second
+reading of the plan later added cases S1 to S4. Each row gives the failing case, its severity, the fix and the bench run
+or flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The lane rule could pick five lanes (about 114,000 cells), whose fifteen SRAMs and cells need a core of 6.95 to
+       7.3 mm2 at 62%, over 7 mm2, and the floorplan has rows for twelve SRAMs only.
+     - high
+     - ``LANES`` is the value nearest 105,000 cells among those whose outline at 62% fits 7 mm2. Area binds first.
+     - first synthesis count and area with ``LANES = 4`` and the chosen value, in the runs table
+   * - R2
+     - About 12,000 flops of state and queues need 2.0 to 2.4 mm2 of cells, not 1.9, and the drawn bands came to 2,085
+       um against a 1,995 um core.
+     - medium
+     - Outline from 2.2 mm2 at synthesis, core about 3190 x 2130 um, bands derived from the core height, inferred
+       clock gates in place of load muxes.
+     - floorplan script deriving the bands; our utilization count on the placed layout
+   * - R3
+     - A Q0.40 rate put every latency sample seconds off at today's epoch (8.9 s at 90 kHz), so every latency sample
+       fell in the outermost bin.
+     - high
+     - Q0.64 rate in two words committed on the upper one; product bits 95:48 with four guard columns.
+     - ``features`` (90, 48 and 96 kHz at 1.8e18 ns against exact integers)
+   * - R4
+     - A 32.16 phase dropped the drift term: 1 ppm over a 4.4 us gap adds 1,782 units of 2^-32, which vanish after a
+       16-bit shift, so the loop could not learn drift below about 37 ppm.
+     - high
+     - Phase 32.32, product added without a shift.
+     - ``features`` (1 ppm and 50 ppm flows)
+   * - R5
+     - Records of one flow at t, t+2 and t+4: the third read the first's state from the flops and lost the second's
+       update. A host initialisation one frame before a record had the same hazard.
+     - high
+     - L1 takes the bypass register whenever the operation one frame earlier wrote the same flow.
+     - ``sameflow``
+   * - R6
+     - Forwarding on a word match forwarded one count: bin 12 then bin 13 of one flow in consecutive frames wrote bin
+       13 as bin 12's count plus one.
+     - high
+     - The write register holds and writes the whole word, and a word match forwards the whole word.
+     - ``sameflow`` (adjacent bins, neighbour read)
+   * - R7
+     - A step on every flow made two events a record, 238 M/s against 130 M/s, and dropped alarm-set events left alarms
+       set with no event sent.
+     - medium
+     - One event a record with the changed mask and all states; changes commit only when the event is queued; drops
+       counted and flagged.
+     - ``events``
+   * - R8
+     - A histogram read pending at reset release was served while the clear had written 13 of 512 words, returning a
+       count from before the reset.
+     - high
+     - No acknowledge until every engine's clear is done, as for ``rec_ready``.
+     - ``core_reset`` (access in the first cycle after the reset)
+   * - R9
+     - A core reset while done crossed gave an acknowledged zero.
+     - medium
+     - The core-side read data holder is not reset; both outcomes of such a read are specified.
+     - ``core_reset``, ``reset_min`` (reset in each cycle of a read)
+   * - R10
+     - A re-enabled flow with old state counted a false error in the outermost wander bin and sent an alarm pair.
+     - medium
+     - A per-flow ``first`` bit set by reset and enable; that record loads the phase and has no wander or drift sample.
+     - ``features`` (re-enable with old state)
+   * - R11
+     - The later rounding term read ``error[kd-1]`` at kd = 0, which is X in simulation and any bit in synthesis.
+     - medium
+     - The rounding term is gated by ``kd != 0``. It belongs to the later revision.
+     - the later revision's bench cases at kd = 0
+   * - R12
+     - The plan's count of the loop write cycle was off by one.
+     - low
+     - The specification counts latency once, in its stage table.
+     - every bench run's trace signature
+   * - S1
+     - A video flow carries one RTP timestamp for a whole frame, so the measured offset ramps by 1,500 ticks a frame
+       and drives the drift to its 16-bit limits even at kd = 31.
+     - high
+     - ``ts_first`` flag bit from the parser; other records are coast records, which advance the phase and take no
+       wander or drift sample.
+     - ``features`` (video flow)
+   * - S2
+     - The gap saturates at 4095 units (2.1 ms), so a flow with one packet a 60 Hz frame read its drift eight times too
+       high.
+     - high
+     - Long-gap steps of 4095 units before such a record, up to 2^17 units; longer silences restart the flow.
+     - ``features`` (one packet a frame)
+   * - S3
+     - After ``reg_rst_n`` during a long clear, the old operation's done acknowledged the next request, whose write was
+       lost.
+     - high
+     - The core remembers a fall of the synchronized request during an access and then completes it without raising
+       done.
+     - ``reg_reset`` (reset during a whole-engine clear, then a write)
+   * - S4
+     - The plan's rules for a read interrupted by a core reset contradicted each other.
+     - medium
+     - The interface states both outcomes, depending on whether the port sampled done before the reset.
+     - ``core_reset``, ``reset_min``
+
+The clock insertion risk (2.6 to 3.3 ns estimated against 3.0 ns) was noted without a failing case. A trial tree on the
+placed trial netlist measures it.
