@@ -150,7 +150,7 @@ Rate
 ~~~~
 
 The rate is the class's media clock frequency in ticks per ns, unsigned Q0.64. A write of ``RATE_LO`` goes to a holding
-register of the lane (one for all four classes). A write of ``RATE_HI`` sets the class's rate to ``{wdata, holding}``.
+register of the lane (one for all four classes, reset to 0). A write of ``RATE_HI`` sets the class's rate to ``{wdata, holding}``.
 A read of ``RATE_LO`` or ``RATE_HI`` returns the committed rate, so software writes ``RATE_LO`` first and ``RATE_HI``
 second. For 90 kHz the rate is round(90000 * 2^64 / 10^9) = 0x0005_E5F3_0E7F_F584, computed by the host in exact
 integer arithmetic.
@@ -169,7 +169,7 @@ Clear
 ~~~~~
 
 A write of ``CLEAR`` with ``all`` set zeroes all 512 words of each engine of the lane named in the mask. With ``all``
-clear it zeroes the 16 words of the flow named in bits 20:16. The write is acknowledged once the last word is written.
+clear it zeroes the 16 words of the flow named in bits 20:16 in each engine of the mask. A mask of 0 clears nothing. The write is acknowledged once the last word is written.
 A whole engine takes 512 frames (7.9 us) and a flow 16 frames, during which the lane takes no records and its queue
 fills, so ``rec_ready`` falls for all lanes once that queue is full.
 

@@ -81,7 +81,7 @@ flow disabled                                   a record that changes nothing
 The ``first`` bit lives in the issue stage, where operations of a lane pass one at a time in frame order, so a record
 issued in the frame right after an initialisation sees it. Reset and every initialisation set it.
 
-The steps keep the 12-bit gap of the loop exact for flows whose packets are up to 2^17 x 512 ns (67 ms) apart, such as
+A host operation may take a frame between two steps of one record. The steps keep the 12-bit gap of the loop exact for flows whose packets are up to 2^17 x 512 ns (67 ms) apart, such as
 one ancillary packet a video frame. A step advances the phase by drift times 4095 and changes nothing else. Longer
 silences restart the flow.
 
@@ -163,7 +163,8 @@ Rate conversion
 
 Columns above 95 are not built either, because they do not reach the kept bits. Leaving out the low columns costs less
 than 45 x 2^44 / 2^64 = 4.3e-5 tick, and the Q0.64 rate is within 2^-65 ticks per ns of the true rate, which is 0.05
-tick at 1.8e18 ns. The offset is therefore within 0.1 tick anywhere in the epoch. A Q0.40 rate would put it seconds off.
+tick at 1.8e18 ns. The offset is therefore within 0.1 tick at arrival times of the present epoch (up to about
+3.7e18 ns). A Q0.40 rate would put it seconds off.
 
 ``measured = ticks - {rtp_ts, 16'b0}`` modulo 2^48, read as signed.
 
@@ -191,8 +192,12 @@ disabled           unchanged                     unchanged                      
 initialisation     0                             0                                    none
 =================  ============================  ===================================  ===========
 
-``>>>`` is an arithmetic shift and truncates toward minus infinity. ``sat16`` saturates to -32768 and 32767. The wander sample is ``error``, the drift sample is the new
+``>>>`` is an arithmetic shift and truncates toward minus infinity. ``sat16`` saturates the exact sum to -32768 and
+32767. The wander sample is ``error``, the drift sample is the new
 drift and the latency sample is ``measured``.
+
+Truncation pulls the mean drift down by about (2^(kd-kp-1) - 0.5) / gap units, so useful gains keep ``kd`` within about
+six to eight of ``kp``. The rounding of a later revision removes this pull.
 
 The recursion closes over L1 and L2, two cycles of 7.692 ns. The gap and the measured offset depend on no loop result,
 so they are computed upstream. L2 keeps at least 0.8 ns of setup slack at the slow corner in this revision, for the
