@@ -25,7 +25,7 @@ module mfta_reg_core #(
   input  logic [LANES-1:0][31:0] host_rdata,
 
   input  logic                   drop_inc,
-  input  logic                   evt_drop_inc,
+  input  logic [2:0]             evt_drop_add,
   input  logic                   rec_inc
 );
 
@@ -118,6 +118,9 @@ module mfta_reg_core #(
   logic [31:0] drop_count;
   logic [31:0] evt_drop_count;
   logic [31:0] rec_count;
+  logic [32:0] evt_drop_sum;
+
+  assign evt_drop_sum = {1'b0, evt_drop_count} + {30'd0, evt_drop_add};
 
   assign control_write = global_write & (host_addr[2:0] == 3'd2);
   assign drop_clear = global_write & (host_addr[2:0] == 3'd4);
@@ -154,8 +157,10 @@ module mfta_reg_core #(
 
       if (evt_drop_clear) begin
         evt_drop_count <= '0;
-      end else if (evt_drop_inc && evt_drop_count != '1) begin
-        evt_drop_count <= evt_drop_count + 32'd1;
+      end else if (evt_drop_sum[32]) begin
+        evt_drop_count <= '1;
+      end else begin
+        evt_drop_count <= evt_drop_sum[31:0];
       end
 
       if (rec_clear) begin
