@@ -1,0 +1,65 @@
+include = "signoff/mfta.limits.toml"
+design = "design.json"
+patience = 4                   # about 105,000 cells and twelve SRAMs at one level
+
+[files]
+synth = "build/mfta/synth/mfta.v"
+def = "build/mfta/final/mfta.def"
+gds = "build/mfta/final/mfta.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mfta_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfta_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through a reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level"]
+to = ["u_reg_core.u_req_sync.stage1_q"]
+reason = "request level of the four-phase handshake, held until the port sees done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.done_level"]
+to = ["u_reg_port.u_done_sync.stage1_q"]
+reason = "done level of the four-phase handshake, held until the core sees the request fall"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+gated_by = ["u_reg_core.u_req_sync.stage2_q"]
+reason = "held request fields, loaded before the request rises and kept until done is seen; the core loads them only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.rdata_hold"]
+gated_by = ["u_reg_port.u_done_sync.stage2_q"]
+reason = "read data holder, loaded as done rises and kept until the next access; the port loads it only under the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n", "u_reg_port.req_level", "u_reg_core.done_level"]
+modes = ["shift"]
+reason = "shift mode holds both resets released, bypasses the reset synchronizers and moves only the scan chains, which keep the two clocks apart"
