@@ -1,0 +1,43 @@
+source flow/settings.tcl
+set_thread_count $threads
+read_views
+read_db $build_dir/floorplan.odb
+
+# SCAN FLOPS
+# Every flop takes the scan twin of its own size under its own name. The odb's own swap wants equal pin
+# counts, so the twin is made beside it and takes over its nets; the scan data and enable pins are wired
+# when the chains are stitched after global placement.
+set twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $twins $master]} continue
+    set name [$inst getName]
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] "${name}__scan"]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        [$twin findITerm $pin] connect $net
+    }
+    odb::dbInst_destroy $inst
+    $twin rename $name
+    incr swapped
+}
+puts "scan swap: $swapped flops"
+
+set plain 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [dict keys $twins]} { incr plain }
+}
+if {$plain} { error "$plain flops without a scan twin" }
+
+write_db $build_dir/scan_swap.odb
+report_design_area
