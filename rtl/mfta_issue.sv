@@ -71,8 +71,6 @@ module mfta_issue
   logic        head_first;
   logic [31:0] head_last;
   logic [31:0] now;
-  logic [31:0] diff;
-  logic [31:0] last_stepped;
 
   assign head_flow = queue_head[HEAD_FLOW +: 5];
   assign head_arrival = queue_head[HEAD_ARRIVAL +: 64];
@@ -83,28 +81,37 @@ module mfta_issue
   assign head_class = flow_class[head_flow];
   assign head_first = flow_first[head_flow];
   assign head_last = flow_last[head_flow];
-
   assign now = head_arrival[40:9];
-  assign diff = now - head_last;
-  assign last_stepped = head_last + 32'(LONG_GAP);
 
-  // Cases in order of precedence
-  logic reordered;
-  logic restart;
-  logic long_gap;
-  logic load_case;
-  logic step_case;
-  logic track_case;
-  logic first_record;
+  // LONG-GAP TEST
+  // Only the pop waits on this test, and it feeds the intake in the same cycle. It tests
+  // now - last in 4096 to 2^17 - 1 without a 32-bit subtract: bits 31:17 of the difference are
+  // zero when the upper parts differ by the borrow of bits 16:0, and bits 16:12 are a short
+  // subtract below that.
+  logic        borrow_low;
+  logic        borrow_mid;
+  logic [14:0] upper_sum;
+  logic [14:0] upper_carry;
+  logic        upper_equal;
+  logic        upper_next;
+  logic        upper_zero;
+  logic [4:0]  gap_high;
+  logic        long_gap;
+  logic        step_case;
 
-  assign reordered = diff[31];
-  assign restart = ~diff[31] & (|diff[30:17]);
-  assign long_gap = ~diff[31] & ~(|diff[30:17]) & (|diff[16:12]);
+  assign borrow_low = now[11:0] < head_last[11:0];
+  assign borrow_mid = now[16:0] < head_last[16:0];
+  assign upper_equal = (now[31:17] == head_last[31:17]);
 
-  assign load_case = head_enable & (head_first | restart);
-  assign step_case = head_enable & ~load_case & long_gap;
-  assign track_case = head_enable & ~load_case & ~long_gap;
-  assign first_record = load_case & head_ts_first;
+  // now[31:17] - last[31:17] is one where now + ~last is zero, which needs no carry chain.
+  assign upper_sum = now[31:17] ^ ~head_last[31:17];
+  assign upper_carry = {now[30:17] | ~head_last[30:17], 1'b0};
+  assign upper_next = (upper_sum == upper_carry);
+
+  assign upper_zero = borrow_mid ? upper_next : upper_equal;
+  assign gap_high = now[16:12] - head_last[16:12] - 5'(borrow_low);
+  assign long_gap = upper_zero & (|gap_high);
+  assign step_case = head_enable & ~head_first & long_gap;
 
   // A step leaves the record at the head of the queue.
   assign queue_pop = take_queue & ~step_case;
@@ -198,126 +205,130 @@ module mfta_issue
   end
 
   // ISSUE REGISTER
-  logic       slot_valid;
-  logic       slot_host;
-  logic       slot_clear;
-  logic       slot_clear_last;
-  logic       slot_state_write;
-  loop_mode_t slot_loop_mode;
-  logic [2:0] slot_samples;
-  logic [4:0] slot_flow;
-  logic [1:0] slot_class;
-  logic [3:0] slot_word_low;
-  logic [11:0] slot_gap;
-
-  always_comb begin
-    slot_valid = 1'b0;
-    slot_host = 1'b0;
-    slot_clear = 1'b0;
-    slot_clear_last = 1'b0;
-    slot_state_write = 1'b0;
-    slot_loop_mode = LOOP_TRACK;
-    slot_samples = 3'b000;
-    slot_flow = head_flow;
-    slot_class = head_class;
-    slot_word_low = clear_word[3:0];
-    slot_gap = diff[11:0];
-
-    if (take_clear) begin
-      slot_valid = 1'b1;
-      slot_clear = 1'b1;
-      slot_clear_last = clear_last;
-      slot_flow = clear_word[8:4];
-    end else if (clear_start) begin
-      slot_valid = 1'b1;
-      slot_clear = 1'b1;
-      slot_flow = start_word[8:4];
-      slot_word_low = start_word[3:0];
-    end else if (take_host) begin
-      slot_valid = 1'b1;
-      slot_host = 1'b1;
-      slot_state_write = host_init;
-      slot_loop_mode = LOOP_ZERO;
-      slot_flow = host_decoded.flow;
-      slot_class = host_decoded.rate_class;
-    end else if (take_queue) begin
-      if (first_record) begin
-        slot_valid = 1'b1;
-        slot_state_write = 1'b1;
-        slot_loop_mode = LOOP_LOAD;
-        slot_samples = 3'b100;
-      end else if (step_case) begin
-        slot_valid = 1'b1;
-        slot_state_write = 1'b1;
-        slot_loop_mode = LOOP_COAST;
-        slot_gap = LONG_GAP;
-      end else if (track_case) begin
-        slot_valid = 1'b1;
-        slot_state_write = 1'b1;
-        slot_loop_mode = head_ts_first ? LOOP_TRACK : LOOP_COAST;
-        slot_samples = head_ts_first ? 3'b111 : 3'b100;
-        if (reordered) begin
-          slot_gap = '0;
-        end
-      end
-    end
-  end
-
-  // Flow table updates wait for cycle 0, from the issue register.
-  logic        update_last;
-  logic [31:0] update_last_value;
-  logic        update_first_clear;
+  // The record is held with its flow's table entries; its case is settled in cycle 0.
+  logic        queue_slot;
+  logic        queue_step;
+  logic        queue_enable;
+  logic        queue_first;
+  logic        queue_ts_first;
+  logic [31:0] queue_last;
+  logic        host_slot;
+  logic        host_slot_init;
+  logic        clear_slot;
   logic        update_config;
   logic [2:0]  update_config_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
-      issue_host <= 1'b0;
-      issue_clear <= 1'b0;
+      queue_slot <= 1'b0;
+      queue_step <= 1'b0;
+      queue_enable <= 1'b0;
+      queue_first <= 1'b0;
+      queue_ts_first <= 1'b0;
+      queue_last <= '0;
+      host_slot <= 1'b0;
+      host_slot_init <= 1'b0;
+      clear_slot <= 1'b0;
       issue_clear_last <= 1'b0;
-      issue_state_write <= 1'b0;
-      issue_loop_mode <= LOOP_TRACK;
-      issue_samples <= '0;
       issue_flow <= '0;
       issue_class <= '0;
       issue_word_low <= '0;
-      issue_gap <= '0;
-      update_last <= 1'b0;
-      update_last_value <= '0;
-      update_first_clear <= 1'b0;
       update_config <= 1'b0;
       update_config_value <= '0;
-    end else begin
-      issue_valid <= slot_valid;
-      issue_host <= slot_host;
-      issue_clear <= slot_clear;
-      issue_clear_last <= slot_clear_last;
-      issue_state_write <= slot_state_write;
-      issue_loop_mode <= slot_loop_mode;
-      issue_samples <= slot_samples;
-      issue_flow <= slot_flow;
-      issue_class <= slot_class;
-      issue_word_low <= slot_word_low;
-      issue_gap <= slot_gap;
-      update_last <= take_queue & (first_record | (track_case & ~reordered) | step_case);
-      update_last_value <= step_case ? last_stepped : now;
-      update_first_clear <= take_queue & first_record;
-      update_config <= take_host & decoded_flow_config & host_we;
-      update_config_value <= host_wdata[2:0];
-    end
-  end
-
-  // Arrival and timestamp only matter in the cycle after a record slot.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       issue_arrival <= '0;
       issue_rtp <= '0;
     end else begin
+      queue_slot <= take_queue;
+      queue_step <= take_queue & step_case;
+      queue_enable <= head_enable;
+      queue_first <= head_first;
+      queue_ts_first <= head_ts_first;
+      queue_last <= head_last;
+      host_slot <= take_host & ~decoded_clear;
+      host_slot_init <= take_host & host_init;
+      clear_slot <= take_clear | clear_start;
+      issue_clear_last <= take_clear & clear_last;
       issue_arrival <= head_arrival;
       issue_rtp <= head_rtp;
+      update_config <= take_host & decoded_flow_config & host_we;
+      update_config_value <= host_wdata[2:0];
+      if (take_clear) begin
+        issue_flow <= clear_word[8:4];
+        issue_class <= head_class;
+        issue_word_low <= clear_word[3:0];
+      end else if (clear_start) begin
+        issue_flow <= start_word[8:4];
+        issue_class <= head_class;
+        issue_word_low <= start_word[3:0];
+      end else if (take_host) begin
+        issue_flow <= host_decoded.flow;
+        issue_class <= host_decoded.rate_class;
+        issue_word_low <= clear_word[3:0];
+      end else begin
+        issue_flow <= head_flow;
+        issue_class <= head_class;
+        issue_word_low <= clear_word[3:0];
+      end
     end
   end
+
+  assign issue_host = host_slot;
+  assign issue_clear = clear_slot;
+
+  // CYCLE 0: CASE OF THE RECORD
+  logic [31:0] issue_now;
+  logic [31:0] diff;
+  logic        reordered;
+  logic        restart;
+  logic        load_case;
+  logic        track_case;
+  logic        first_record;
+
+  assign issue_now = issue_arrival[40:9];
+  assign diff = issue_now - queue_last;
+  assign reordered = diff[31];
+  assign restart = (diff >= 32'h0002_0000) & (diff < 32'h8000_0000);
+  assign load_case = queue_enable & (queue_first | restart);
+  assign track_case = queue_enable & ~load_case & ~queue_step;
+  assign first_record = load_case & queue_ts_first;
+
+  always_comb begin
+    issue_valid = clear_slot | host_slot;
+    issue_state_write = host_slot_init;
+    issue_loop_mode = LOOP_ZERO;
+    issue_samples = 3'b000;
+    issue_gap = diff[11:0];
+    if (queue_slot) begin
+      if (first_record) begin
+        issue_valid = 1'b1;
+        issue_state_write = 1'b1;
+        issue_loop_mode = LOOP_LOAD;
+        issue_samples = 3'b100;
+      end else if (queue_step) begin
+        issue_valid = 1'b1;
+        issue_state_write = 1'b1;
+        issue_loop_mode = LOOP_COAST;
+        issue_gap = LONG_GAP;
+      end else if (track_case) begin
+        issue_valid = 1'b1;
+        issue_state_write = 1'b1;
+        issue_loop_mode = queue_ts_first ? LOOP_TRACK : LOOP_COAST;
+        issue_samples = queue_ts_first ? 3'b111 : 3'b100;
+        if (reordered) begin
+          issue_gap = '0;
+        end
+      end
+    end
+  end
+
+  // Flow table updates at the end of cycle 0
+  logic        update_last;
+  logic [31:0] update_last_value;
+  logic        update_first_clear;
+
+  assign update_last = queue_slot & (first_record | (track_case & ~reordered) | queue_step);
+  assign update_last_value = queue_step ? queue_last + 32'(LONG_GAP) : issue_now;
+  assign update_first_clear = queue_slot & first_record;
 
   // FLOW TABLE WRITES (cycle 0)
   logic [FLOWS-1:0] issue_onehot;

@@ -195,6 +195,7 @@ module mfta_lane
   mfta_rate_conv u_rate_conv (
     .clk           (lane_clk),
     .rst_n         (lane_rst_n),
+    .frame_phase   (frame_phase),
     .issue_host    (issue_host),
     .host_write    (host_op.write),
     .host_rate_low (host_op.rate_low),

@@ -4,6 +4,7 @@ module mfta_rate_conv
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        frame_phase,
 
   input  logic        issue_host,
   input  logic        host_write,
@@ -22,6 +23,7 @@ module mfta_rate_conv
   // Product columns 44 to 95 are built; ticks are columns 48 to 95.
   localparam int LOW = 44;
   localparam int WIDTH = 52;
+  localparam int ROWS = 34;
   localparam int LEVELS = 8;
 
   // CLASS RATES
@@ -58,6 +60,7 @@ module mfta_rate_conv
   end
 
   // CYCLE 0: OPERANDS
+  // Operands load at the end of cycle 0 and hold through both cycles of the array.
   logic [63:0] multiply_arrival;
   logic [63:0] multiply_rate;
   logic [31:0] multiply_rtp;
@@ -67,18 +70,20 @@ module mfta_rate_conv
       multiply_arrival <= '0;
       multiply_rate <= '0;
       multiply_rtp <= '0;
-    end else begin
+    end else if (!frame_phase) begin
       multiply_arrival <= issue_arrival;
       multiply_rate <= rate[issue_class];
       multiply_rtp <= issue_rtp;
     end
   end
 
-  // CYCLE 1: PARTIAL PRODUCTS AND EIGHT CARRY-SAVE LEVELS
-  // Row r holds arrival times rate bit r, restricted to the built columns.
+  // CYCLES 1 AND 2: PARTIAL PRODUCTS AND COMPRESSION
+  // One array of 32 rows serves both halves of the rate. Cycle 1 takes rate bits 31:0 against the
+  // arrival, cycle 2 rate bits 63:32 against the arrival moved up 32 columns, and adds the two rows
+  // that cycle 1 left. Operations come one a frame, so the array is free again in cycle 3.
   function automatic int level_rows(int level);
     int rows;
-    rows = 64;
+    rows = ROWS;
     for (int step = 0; step < level; step++) begin
       rows = rows - rows / 3;
     end
@@ -97,18 +102,25 @@ module mfta_rate_conv
   localparam int NODES = level_base(LEVELS) + level_rows(LEVELS);
   localparam int LAST_BASE = level_base(LEVELS);
 
+  logic                        low_half;
+  logic [31:0]                 rate_half;
+  logic [95:LOW-31]            operand;
+  logic [WIDTH-1:0]            redundant_sum;
+  logic [WIDTH-1:0]            redundant_carry;
   logic [NODES-1:0][WIDTH-1:0] node;
 
-  for (genvar row = 0; row < 64; row++) begin : gen_row
+  assign low_half = frame_phase;
+  assign rate_half = low_half ? multiply_rate[31:0] : multiply_rate[63:32];
+  assign operand = low_half ? {32'd0, multiply_arrival[63:LOW-31]} : {multiply_arrival, 19'd0};
+
+  for (genvar row = 0; row < 32; row++) begin : gen_row
     for (genvar column = 0; column < WIDTH; column++) begin : gen_column
-      localparam int BIT = column + LOW - row;
-      if (BIT >= 0 && BIT < 64) begin : gen_term
-        assign node[row][column] = multiply_arrival[BIT] & multiply_rate[row];
-      end else begin : gen_empty
-        assign node[row][column] = 1'b0;
-      end
+      assign node[row][column] = rate_half[row] & operand[column + LOW - row];
     end
   end
+
+  assign node[32] = low_half ? '0 : redundant_sum;
+  assign node[33] = low_half ? '0 : redundant_carry;
 
   for (genvar level = 0; level < LEVELS; level++) begin : gen_level
     localparam int IN_BASE = level_base(level);
@@ -135,46 +147,24 @@ module mfta_rate_conv
     end
   end
 
-  logic [3:0][WIDTH-1:0] partial_rows;
-  logic [31:0]           partial_rtp;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      partial_rows <= '0;
-      partial_rtp <= '0;
-    end else begin
-      partial_rows <= node[LAST_BASE +: 4];
-      partial_rtp <= multiply_rtp;
-    end
-  end
-
-  // CYCLE 2: LAST TWO LEVELS
-  logic [WIDTH-1:0] level9_sum;
-  logic [WIDTH-1:0] level9_majority;
-  logic [WIDTH-1:0] level9_carry;
-  logic [WIDTH-1:0] level10_sum;
-  logic [WIDTH-1:0] level10_majority;
-  logic [WIDTH-1:0] level10_carry;
-  logic [WIDTH-1:0] redundant_sum;
-  logic [WIDTH-1:0] redundant_carry;
-  logic [31:0]      redundant_rtp;
-
-  assign level9_sum = partial_rows[0] ^ partial_rows[1] ^ partial_rows[2];
-  assign level9_majority = (partial_rows[0] & partial_rows[1]) | (partial_rows[0] & partial_rows[2]) | (partial_rows[1] & partial_rows[2]);
-  assign level9_carry = level9_majority << 1;
-  assign level10_sum = level9_sum ^ level9_carry ^ partial_rows[3];
-  assign level10_majority = (level9_sum & level9_carry) | (level9_sum & partial_rows[3]) | (level9_carry & partial_rows[3]);
-  assign level10_carry = level10_majority << 1;
-
+  // After cycle 1 these rows hold the low half, after cycle 2 the whole product.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       redundant_sum <= '0;
       redundant_carry <= '0;
-      redundant_rtp <= '0;
     end else begin
-      redundant_sum <= level10_sum;
-      redundant_carry <= level10_carry;
-      redundant_rtp <= partial_rtp;
+      redundant_sum <= node[LAST_BASE];
+      redundant_carry <= node[LAST_BASE + 1];
+    end
+  end
+
+  logic [31:0] ticks_rtp;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ticks_rtp <= '0;
+    end else if (!frame_phase) begin
+      ticks_rtp <= multiply_rtp;
     end
   end
 
@@ -183,17 +173,14 @@ module mfta_rate_conv
   // only feed their carry into the ticks.
   logic [WIDTH-1:0] product_sum;
   logic [47:0]      ticks;
-  logic [31:0]      ticks_rtp;
 
   assign product_sum = redundant_sum + redundant_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ticks <= '0;
-      ticks_rtp <= '0;
     end else begin
       ticks <= 48'(product_sum >> 4);
-      ticks_rtp <= redundant_rtp;
     end
   end
 
