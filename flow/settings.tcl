@@ -53,7 +53,6 @@ set top_pitch 100.8
 
 # PLACEMENT
 set place_density 0.62                 ;# the logic's own share of the free rows, below the 70% kept for the ECO
-set hold_margin 0.1                    ;# hold into the SRAM inputs wanted a margin at the fast corner
 
 # CLOCK TREE
 set cts_cluster_size 8                 ;# the kit's fanout limit of 8 binds the tree too
