@@ -87,3 +87,31 @@ Findings
   after the tree). It meets, but a reset fan-out of this size wants its own buffer tree.
 - The floorplan check fails on utilization alone (78.5% against 62% within 5 points), as it should
   until the outline or the lane count changes.
+
+Rerun on the committed rate converter (r004)
+--------------------------------------------
+
+Run r004 repeats the flow at commit ``7a0f6f3``, after the rate converter's edit was committed. The
+findings above stand.
+
+=============================== ============== ==============
+\                               r001           r004
+=============================== ============== ==============
+cells at synthesis              185,645        186,350
+without buffers and inverters   144,476        145,039
+flops                           31,382         31,322
+utilization                     78.5%          78.5%
+setup after the tree, worst     +0.180 ns      +0.161 ns
+hold after the tree, worst      -0.730 ns      -0.660 ns
+hold endpoints missing          764            771
+clk insertion (flops)           2.706 ns       2.476 ns
+clk skew (flops, late)          0.128 ns       0.115 ns
+loop ``l1_bypass`` to L2        0.365 ns       0.313 ns
+loop ``l2_write`` to entries    0.484 ns       0.569 ns
+``evt_ready`` to ``evt_data``   0.192 ns       0.166 ns
+SRAM read to ``capture_q``      0.249 ns       0.311 ns
+trial global route, edges over  4,195          3,176
+=============================== ============== ==============
+
+The trial global route counts gcell edges over the capacity left by the layer adjustments; no edge
+is over the real tracks in either run.
