@@ -1,6 +1,6 @@
 // Media flow timing analyzer top level.
 module mfta #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,14 +38,12 @@ module mfta #(
   reset_sync u_clk_reset (
     .clk      (clk),
     .rst_n    (rst_n),
-    .scan_mode(scan_mode),
     .rst_n_out(core_rst_n)
   );
 
   reset_sync u_reg_reset (
     .clk      (reg_clk),
     .rst_n    (reg_rst_n),
-    .scan_mode(scan_mode),
     .rst_n_out(port_rst_n)
   );
 

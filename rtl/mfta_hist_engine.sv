@@ -3,6 +3,7 @@ module mfta_hist_engine (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic        frame_phase,
 
   input  logic        op_next_valid,
@@ -54,7 +55,8 @@ module mfta_hist_engine (
   // Reads take the first cycle of a frame and writes the second, so they never meet.
   assign sram_read = ~frame_phase & op_read_now;
   assign sram_write = frame_phase & write_pending_q;
-  assign sram_men = sram_read | sram_write;
+  // Scan mode keeps the array and its outputs still through shift and capture
+  assign sram_men = (sram_read | sram_write) & ~scan_mode;
   assign sram_addr = frame_phase ? write_word_q : op_word;
 
   // Operation register, loaded at the end of cycle 10 and held for the frame

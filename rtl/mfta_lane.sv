@@ -36,7 +36,6 @@ module mfta_lane
   reset_sync u_reset (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_mode (scan_mode),
     .rst_n_out (lane_rst_n)
   );
 
@@ -308,6 +307,7 @@ module mfta_lane
       .clk           (clk),
       .rst_n         (lane_rst_n),
       .scan_en       (scan_en),
+      .scan_mode     (scan_mode),
       .frame_phase   (frame_phase),
       .op_next_valid (engine_next_valid[engine]),
       .op_valid      (engine_valid[engine]),

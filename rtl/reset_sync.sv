@@ -1,8 +1,7 @@
-// Reset synchronizer with asynchronous assertion and a scan bypass.
+// Reset synchronizer with asynchronous assertion and a two-flop release.
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_mode,
   output logic rst_n_out
 );
 
@@ -19,7 +18,7 @@ module reset_sync (
     end
   end
 
-  // Scan must control every reset pin directly
-  assign rst_n_out = scan_mode ? rst_n : stage2_q;
+  // The clear pins hang on the flop itself, so synthesis can gate the enabled banks behind it
+  assign rst_n_out = stage2_q;
 
 endmodule
