@@ -37,9 +37,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # CLOCK GATES
 # Instantiated gates stay as written, the lane gate too, whose enable is a flop held high after reset.
 set_dont_touch [get_cells *u_clock_gate.u_cell]
-# Flow state entries load under an enable, so their banks take gates in place of load multiplexers.
+# Banks that load under an enable (flow entries, last arrivals, queues) take gates in place of load multiplexers.
 unset_dont_use sg13g2_slgcp_1
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 {gen_lane*.u_lane.u_loop.*}
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 synthesize -effort medium -stages $out_dir/stages
 
