@@ -1,5 +1,5 @@
 DESIGN := mfta
-LANES ?= 4
+LANES ?= 3
 THREADS ?= 8
 BUILD_DIR ?= build/$(DESIGN)
 SDC_FUNC := constraints/mfta_func.sdc

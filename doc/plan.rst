@@ -278,8 +278,11 @@ histogram engine, with ``scan_en`` on their test enable. Their enables come from
 sits high in the tree and its enable has less than a cycle. The flow-state banks take clock gates inferred by synthesis.
 
 ``rst_n`` resets the ``clk`` domain through one reset synchronizer for the shared logic and one in each lane.
-``reg_rst_n`` resets the ``reg_clk`` domain through its own. Both assert asynchronously. ``scan_mode`` bypasses the
-synchronizers. What each reset does alone is in the Media flow timing analyzer interface (Resets).
+``reg_rst_n`` resets the ``reg_clk`` domain through its own. Both assert asynchronously, and each synchronizer's
+second flop drives its domain's clear pins directly. There is no scan bypass multiplexer on the reset: a clear that
+comes from a gate keeps synthesis from putting the enabled register banks behind clock gates, which cost 37,000 cells
+and 0.27 mm2 in the first synthesis (Media flow timing analyzer run records, r004). In scan mode the tester controls
+the resets through ``rst_n`` and ``reg_rst_n``, which assert at once and release two cycles later.
 
 Minimum lengths:
 
@@ -294,10 +297,12 @@ Minimum lengths:
 Scan
 ----
 
-Every flop is a scan flop (sg13g2_sdfrbpq, or sdfrbp where both outputs serve). Sixteen chains, ``scan_in[15:0]`` to
+Every flop is a scan flop (sg13g2_sdfrbpq, or sdfrbp where both outputs serve) except the two flops of each reset
+synchronizer, which stay out of the chains so that shifting never pulses a reset. Sixteen chains, ``scan_in[15:0]`` to
 ``scan_out[15:0]``, are stitched by location after global placement. Chains 14 and 15 hold the ``reg_clk`` flops. No
 chain ends on a synchronizer's first stage. The SRAM capture flops take DOUT without a bypass mux, because that cycle
-has no room for one, so the SRAM shadow is not covered by scan.
+has no room for one, so the SRAM shadow is not covered by scan. ``scan_mode`` holds every SRAM disabled, so that shift
+and capture leave the arrays and their outputs alone and the capture flops load a known word.
 
 Floorplan
 ---------
