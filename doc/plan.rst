@@ -281,7 +281,7 @@ sits high in the tree and its enable has less than a cycle. The flow-state banks
 ``reg_rst_n`` resets the ``reg_clk`` domain through its own. Both assert asynchronously, and each synchronizer's
 second flop drives its domain's clear pins directly. There is no scan bypass multiplexer on the reset: a clear that
 comes from a gate keeps synthesis from putting the enabled register banks behind clock gates, which cost 37,000 cells
-and 0.27 mm2 in the first synthesis (Media flow timing analyzer run records, r004). In scan mode the tester controls
+and 0.27 mm2 in the first synthesis (Media flow timing analyzer run records, r005). In scan mode the tester controls
 the resets through ``rst_n`` and ``reg_rst_n``, which assert at once and release two cycles later.
 
 Minimum lengths:
