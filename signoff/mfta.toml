@@ -62,4 +62,4 @@ reason = "read data holder, loaded as done rises and kept until the next access;
 scheme = "other"
 from = ["rst_n", "reg_rst_n", "u_reg_port.req_level", "u_reg_core.done_level"]
 modes = ["shift"]
-reason = "shift mode holds both resets released, bypasses the reset synchronizers and moves only the scan chains, which keep the two clocks apart"
+reason = "shift mode holds both resets released and moves only the scan chains, which keep the two clocks apart"
