@@ -132,6 +132,8 @@ module mfta_bin
   logic [2:0]            changed;
   logic [2:0][3:0]       set_level;
   logic [2:0][3:0]       clear_level;
+  logic [2:0]            set_hit;
+  logic [2:0]            clear_hit;
   logic [2:0][4:0]       event_bin;
 
   assign alarm_old = alarm_bits[alarm_flow];
@@ -140,13 +142,9 @@ module mfta_bin
     for (int kind = 0; kind < 3; kind++) begin
       set_level[kind] = thresh_table[alarm_class][8 * kind +: 4];
       clear_level[kind] = thresh_table[alarm_class][8 * kind + 4 +: 4];
-      alarm_new[kind] = alarm_old[kind];
-      if (alarm_samples[kind] && !alarm_old[kind] && set_level[kind] != 4'd0 && alarm_bin[kind][3:0] >= set_level[kind]) begin
-        alarm_new[kind] = 1'b1;
-      end
-      if (alarm_samples[kind] && alarm_old[kind] && alarm_bin[kind][3:0] < clear_level[kind]) begin
-        alarm_new[kind] = 1'b0;
-      end
+      set_hit[kind] = alarm_samples[kind] & ~alarm_old[kind] & (set_level[kind] != 4'd0) & (alarm_bin[kind][3:0] >= set_level[kind]);
+      clear_hit[kind] = alarm_samples[kind] & alarm_old[kind] & (alarm_bin[kind][3:0] < clear_level[kind]);
+      alarm_new[kind] = (alarm_old[kind] | set_hit[kind]) & ~clear_hit[kind];
       event_bin[kind] = alarm_samples[kind] ? alarm_bin[kind] : 5'd0;
     end
   end
@@ -159,7 +157,8 @@ module mfta_bin
       evt_word <= '0;
     end else begin
       evt_push <= |changed;
-      evt_word <= {LANE_FIELD, alarm_flow, changed, alarm_new, 1'b0, event_bin[WANDER], event_bin[DRIFT], event_bin[LATENCY], alarm_time};
+      evt_word <= {LANE_FIELD, alarm_flow, changed, alarm_new, 1'b0,
+                   event_bin[WANDER], event_bin[DRIFT], event_bin[LATENCY], alarm_time};
     end
   end
 
@@ -177,7 +176,9 @@ module mfta_bin
         engine_count[engine] <= alarm_samples[engine];
         engine_read[engine] <= alarm_host & next_read[engine];
         engine_clear[engine] <= alarm_clear & clear_mask[engine];
-        engine_valid[engine] <= alarm_samples[engine] | (alarm_host & next_read[engine]) | (alarm_clear & clear_mask[engine]);
+        engine_valid[engine] <= alarm_samples[engine]
+                                | (alarm_host & next_read[engine])
+                                | (alarm_clear & clear_mask[engine]);
         if (alarm_host) begin
           engine_word[engine] <= {host_flow, host_bin[4:1]};
           engine_half[engine] <= host_bin[0];

@@ -84,10 +84,9 @@ module mfta_issue
   assign now = head_arrival[40:9];
 
   // LONG-GAP TEST
-  // Only the pop waits on this test, and it feeds the intake in the same cycle. It tests
-  // now - last in 4096 to 2^17 - 1 without a 32-bit subtract: bits 31:17 of the difference are
-  // zero when the upper parts differ by the borrow of bits 16:0, and bits 16:12 are a short
-  // subtract below that.
+  // The pop depends on this test and goes back to the intake in the same cycle, so the test
+  // avoids a 32-bit subtract. Bits 31:17 of now - last are zero when the upper parts differ by
+  // the borrow out of bits 16:0, and bits 16:12 come from a short subtract.
   logic        borrow_low;
   logic        borrow_mid;
   logic [14:0] upper_sum;
@@ -205,7 +204,7 @@ module mfta_issue
   end
 
   // ISSUE REGISTER
-  // The record is held with its flow's table entries; its case is settled in cycle 0.
+  // The record is held with its flow's table entries, and its case is settled in cycle 0.
   logic        queue_slot;
   logic        queue_step;
   logic        queue_enable;

@@ -52,7 +52,7 @@ module mfta_lane
   end
 
   // LANE CLOCK GATE
-  // The enable looks one cycle ahead: a record in the intake register reaches the queue at the
+  // The enable looks one cycle ahead. A record in the intake register reaches the queue at the
   // next edge, and every operation in flight keeps the clock running until it has left cycle 13.
   logic lane_clk;
   logic gate_enable;
@@ -128,7 +128,7 @@ module mfta_lane
   );
 
   // OPERATION PIPELINE
-  // Index is the cycle of the operation; each field runs as far as its last reader.
+  // Indexed by the cycle of the operation. Each field runs as far as its last reader.
   logic [13:0]           stage_valid;
   logic [13:0]           stage_host;
   logic [13:0]           stage_clear_last;
@@ -348,7 +348,7 @@ module mfta_lane
   end
 
   // CYCLE 13: COMPLETION
-  // The last word of the clear after reset ends that clear; the last word of any later clear
+  // The last word of the clear after reset ends that clear, and the last word of any later clear
   // completes a host access.
   assign host_done = stage_host[13] | (stage_clear_last[13] & clear_done);
 

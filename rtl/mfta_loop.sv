@@ -79,7 +79,7 @@ module mfta_loop
 
   assign l0_bypass = l2_state_write & (l0_flow == l2_flow);
 
-  // Radix-4 digits of the gap: magnitude one, magnitude two, negative
+  // Radix-4 digits of the gap
   logic [6:0]  l0_single;
   logic [6:0]  l0_double;
   logic [6:0]  l0_negative;
@@ -90,7 +90,8 @@ module mfta_loop
   always_comb begin
     for (int digit = 0; digit < 7; digit++) begin
       l0_single[digit] = gap_bits[2 * digit + 1] ^ gap_bits[2 * digit];
-      l0_double[digit] = (gap_bits[2 * digit + 2] & ~gap_bits[2 * digit + 1] & ~gap_bits[2 * digit]) | (~gap_bits[2 * digit + 2] & gap_bits[2 * digit + 1] & gap_bits[2 * digit]);
+      l0_double[digit] = (gap_bits[2 * digit + 2] & ~gap_bits[2 * digit + 1] & ~gap_bits[2 * digit])
+                       | (~gap_bits[2 * digit + 2] & gap_bits[2 * digit + 1] & gap_bits[2 * digit]);
       l0_negative[digit] = gap_bits[2 * digit + 2];
     end
   end
@@ -131,10 +132,10 @@ module mfta_loop
   assign drift = l1_bypass ? bypass_drift : l1_drift_read;
 
   // L1: DRIFT TIMES GAP
-  // Seven radix-4 rows, with the sign extension folded into constant bits: row 0 carries
-  // {~s, s, s} above its 16 data bits, rows 1 to 6 carry {1, ~s}, and the 2^30 that this adds
-  // is taken back by ones in columns 30 to 63 of row 6. The predicted tree adds the product,
-  // the error tree subtracts it by inverting each digit's sign.
+  // Seven radix-4 rows with the sign extension folded into constant bits. Row 0 carries {~s, s, s}
+  // above its 16 data bits and rows 1 to 6 carry {1, ~s}. The 2^30 that this adds is taken back by
+  // ones in columns 30 to 63 of row 6. The predicted tree adds the product, and the error tree
+  // subtracts it by inverting the sign of each digit.
   logic [6:0][16:0] magnitude;
   logic [6:0][16:0] predict_digit;
   logic [6:0][16:0] error_digit;

@@ -20,7 +20,7 @@ module mfta_rate_conv
   output logic [31:0] read_data
 );
 
-  // Product columns 44 to 95 are built; ticks are columns 48 to 95.
+  // Product columns 44 to 95 are built, and ticks are columns 48 to 95.
   localparam int LOW = 44;
   localparam int WIDTH = 52;
   localparam int ROWS = 34;
