@@ -31,7 +31,7 @@
     "top": "mfta_tb",
     "files": ["model/mfta_model_pkg.sv", "tb/mfta_tb_pkg.sv", "tb/mfta_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/signatures.txt"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
