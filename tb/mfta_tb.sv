@@ -11,21 +11,21 @@ module mfta_tb;
   logic         rst_n = 1'b1;
   logic         reg_clk = 1'b0;
   logic         reg_rst_n = 1'b1;
-  logic         rec_valid;
-  logic [111:0] rec_data;
+  logic         rec_valid = 0;
+  logic [111:0] rec_data = 0;
   wire          rec_ready;
   wire          evt_valid;
   wire  [63:0]  evt_data;
-  logic         evt_ready;
-  logic         reg_req;
-  logic         reg_we;
-  logic [15:0]  reg_addr;
-  logic [31:0]  reg_wdata;
+  logic         evt_ready = 1;
+  logic         reg_req = 0;
+  logic         reg_we = 0;
+  logic [15:0]  reg_addr = 0;
+  logic [31:0]  reg_wdata = 0;
   wire          reg_ack;
   wire  [31:0]  reg_rdata;
-  logic         scan_en;
-  logic         scan_mode;
-  logic [15:0]  scan_in;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [15:0]  scan_in = 0;
   wire  [15:0]  scan_out;
 
   mfta dut (
@@ -53,21 +53,21 @@ module mfta_tb;
 
   // RUN SETTINGS
   string       test_name;
-  int unsigned seed;
-  real         period_ns;
-  bit          print_signature;
+  int unsigned seed = 0;
+  real         period_ns = 0.0;
+  bit          print_signature = 0;
 
   tb_random    rng;
   tb_random    clk_rng;
   tb_random    reg_rng;
   scoreboard   sb;
-  int          lanes;
-  int          bench_errors;
+  int          lanes = 4;
+  int          bench_errors = 0;
 
   // CLOCKS
   // Half periods are whole picoseconds, so that every simulator places the edges alike. reg_clk edges fall on odd
   // picoseconds and clk edges on even ones, so the two never coincide.
-  int half_period_ps;
+  int half_period_ps = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -83,8 +83,8 @@ module mfta_tb;
     forever #10000 reg_clk = ~reg_clk;
   end
 
-  longint cycle;
-  longint reg_posedge_cycle;
+  longint cycle = 0;
+  longint reg_posedge_cycle = 0;
 
   always @(posedge clk)
     cycle = cycle + 1;
@@ -128,63 +128,63 @@ module mfta_tb;
   // Settings that the tests change while the edge processes read them. They sit in an object because one simulator
   // drops a store to a module variable that is made before a waiting loop and overwritten after it.
   class controls;
-    longint          watchdog_cycles;
-    bit              rst_cmd;
-    bit              reg_rst_cmd;
-    gen_mode_t       gen_mode;
-    evt_mode_t       evt_mode;
-    int              evt_ready_percent;
-    int              retract_percent;
-    longint          throughput_count;
-    bit              host_start;
-    bit              host_busy;
-    bit              host_aborted;
-    bit              cmd_we;
-    bit [15:0]       cmd_addr;
-    bit [31:0]       cmd_wdata;
-    int              random_idle_percent;
-    int              random_far_lane_percent;
-    int              workload_lane;
-    bit              flow_blocked[8][32];
-    bit              lane_blocked[8];
-    longint unsigned class_hz[8][4];
-    bit [2:0]        flow_config_shadow[8][32];
+    longint          watchdog_cycles = 400_000;
+    bit              rst_cmd = 0;
+    bit              reg_rst_cmd = 0;
+    gen_mode_t       gen_mode = GEN_NONE;
+    evt_mode_t       evt_mode = EVT_HIGH;
+    int              evt_ready_percent = 100;
+    int              retract_percent = 0;
+    longint          throughput_count = 0;
+    bit              host_start = 0;
+    bit              host_busy = 0;
+    bit              host_aborted = 0;
+    bit              cmd_we = 0;
+    bit [15:0]       cmd_addr = 0;
+    bit [31:0]       cmd_wdata = 0;
+    int              random_idle_percent = 10;
+    int              random_far_lane_percent = 3;
+    int              workload_lane = 0;
+    bit              flow_blocked[8][32] = '{default: '{default: 0}};
+    bit              lane_blocked[8] = '{default: 0};
+    longint unsigned class_hz[8][4] = '{default: '{default: 0}};
+    bit [2:0]        flow_config_shadow[8][32] = '{default: '{default: 0}};
   endclass
 
   controls ctl = new;
 
-  bit         clk_checks_on;
-  bit         reg_checks_on;
+  bit         clk_checks_on = 0;
+  bit         reg_checks_on = 0;
   send_t      send_q[$];
-  bit         rec_have;
-  bit [111:0] rec_current;
-  int         rec_idle;
-  longint     rec_total;
-  longint     drop_total;
-  longint     rec_total_ring[64];
-  longint     drop_total_ring[64];
-  longint     last_accept_cycle;
-  longint     flushed_cycle;
-  longint     evt_total;
-  longint     evt_stall_cycles;
-  longint     rec_stall_cycles;
-  bit         evt_pending_last;
-  bit [63:0]  evt_data_last;
-  bit         rec_ready_seen;
-  bit         evt_valid_seen;
-  longint     clear_end_cycle;
-  bit [31:0]  crc_clk;
-  bit [31:0]  crc_reg;
-  longint     clk_steps;
+  bit         rec_have = 0;
+  bit [111:0] rec_current = 0;
+  int         rec_idle = 0;
+  longint     rec_total = 0;
+  longint     drop_total = 0;
+  longint     rec_total_ring[64] = '{default: 0};
+  longint     drop_total_ring[64] = '{default: 0};
+  longint     last_accept_cycle = -1;
+  longint     flushed_cycle = 0;
+  longint     evt_total = 0;
+  longint     evt_stall_cycles = 0;
+  longint     rec_stall_cycles = 0;
+  bit         evt_pending_last = 0;
+  bit [63:0]  evt_data_last = 0;
+  bit         rec_ready_seen = 0;
+  bit         evt_valid_seen = 0;
+  longint     clear_end_cycle = 0;
+  bit [31:0]  crc_clk = 32'hFFFF_FFFF;
+  bit [31:0]  crc_reg = 32'hFFFF_FFFF;
+  longint     clk_steps = 0;
 
   // bounds of the RC counters
-  longint     rec_low;
-  longint     rec_high;
-  longint     drop_low;
-  longint     drop_high;
-  bit         rec_exact;
-  bit         drop_exact;
-  bit         evt_exact;
+  longint     rec_low = 0;
+  longint     rec_high = 0;
+  longint     drop_low = 0;
+  longint     drop_high = 0;
+  bit         rec_exact = 0;
+  bit         drop_exact = 0;
+  bit         evt_exact = 0;
 
   always @(negedge clk) begin : clk_side
     logic        seen_ready;
@@ -304,13 +304,13 @@ module mfta_tb;
     HOST_ACKED
   } host_state_t;
 
-  host_state_t host_state;
-  bit [31:0]   cmd_rdata;
-  longint      cmd_rq_cycle;
-  longint      cmd_ack_cycle;
-  longint      cmd_rq_rec_total;
-  longint      cmd_rq_drop_total;
-  longint      reg_steps;
+  host_state_t host_state = HOST_IDLE;
+  bit [31:0]   cmd_rdata = 0;
+  longint      cmd_rq_cycle = 0;
+  longint      cmd_ack_cycle = 0;
+  longint      cmd_rq_rec_total = 0;
+  longint      cmd_rq_drop_total = 0;
+  longint      reg_steps = 0;
 
   always @(negedge reg_clk) begin : reg_side
     logic        seen_ack;
@@ -408,13 +408,13 @@ module mfta_tb;
 
   // RECORD SOURCE
 
-  int         workload_index;
+  int         workload_index = 0;
 
   // stimulus state of each flow
-  bit [63:0]       stim_arrival[8][32];
-  bit [31:0]       stim_rtp[8][32];
-  longint          stim_delay[8][32];
-  longint          stim_ppm[8][32];
+  bit [63:0]       stim_arrival[8][32] = '{default: '{default: 0}};
+  bit [31:0]       stim_rtp[8][32] = '{default: '{default: 0}};
+  longint          stim_delay[8][32] = '{default: '{default: 0}};
+  longint          stim_ppm[8][32] = '{default: '{default: 0}};
   flow_source      sources[8][32];
 
   function automatic longint unsigned flow_micro_hz(int lane, int flow);
@@ -976,7 +976,7 @@ module mfta_tb;
   endfunction
 
 
-  int race_orders[4];
+  int race_orders[4] = '{default: 0};
 
 
 
@@ -988,12 +988,12 @@ module mfta_tb;
 
 
 
-  longint core_released;
+  longint core_released = 0;
 
 
 
 
-  int core_sweep_outcomes[2];
+  int core_sweep_outcomes[2] = '{default: 0};
 
 
 
@@ -2681,34 +2681,6 @@ module mfta_tb;
   bench run;
 
   initial begin
-    rec_valid = 0;
-    rec_data = 0;
-    evt_ready = 1;
-    reg_req = 0;
-    reg_we = 0;
-    reg_addr = 0;
-    reg_wdata = 0;
-    scan_en = 0;
-    scan_mode = 0;
-    scan_in = 0;
-    ctl.rst_cmd = 0;
-    ctl.reg_rst_cmd = 0;
-    cycle = 0;
-    bench_errors = 0;
-    crc_clk = 32'hFFFF_FFFF;
-    crc_reg = 32'hFFFF_FFFF;
-    ctl.gen_mode = GEN_NONE;
-    ctl.evt_mode = EVT_HIGH;
-    ctl.evt_ready_percent = 100;
-    ctl.retract_percent = 0;
-    ctl.random_idle_percent = 10;
-    ctl.random_far_lane_percent = 3;
-    host_state = HOST_IDLE;
-    lanes = 4;
-    flushed_cycle = 0;
-    last_accept_cycle = -1;
-    ctl.watchdog_cycles = 400_000;
-
     if (!$value$plusargs("test=%s", test_name))
       test_name = "features";
     if (!$value$plusargs("seed=%d", seed))

@@ -233,14 +233,14 @@ package mfta_tb_pkg;
   } item_kind_t;
 
   class lane_item;
-    item_kind_t   kind;
-    bit [111:0]   rec;
-    longint       cycle;
-    longint       min_issue;
-    bit [15:0]    addr;
-    bit [31:0]    data;
-    bit           started;
-    mfta_result_t result;
+    item_kind_t   kind = ITEM_RECORD;
+    bit [111:0]   rec = 0;
+    longint       cycle = 0;
+    longint       min_issue = 0;
+    bit [15:0]    addr = 0;
+    bit [31:0]    data = 0;
+    bit           started = 0;
+    mfta_result_t result = '0;
   endclass
 
   typedef enum int {
@@ -261,32 +261,32 @@ package mfta_tb_pkg;
 
   class scoreboard;
     mfta_model   model;
-    int          lanes;
-    longint      cycle;
-    int          errors;
-    int          error_limit;
-    bit          logging;
+    int          lanes = 0;
+    longint      cycle = 0;
+    int          errors = 0;
+    int          error_limit = 20;
+    bit          logging = 0;
     model_call_t calls[$];
-    mfta_model   base;
+    mfta_model   base = null;
 
     lane_item    items[8][$];
     lane_item    held[8][$];
     lane_item    recent[8][$];
-    bit          hold[8];
+    bit          hold[8] = '{default: 0};
     bit [63:0]   observed[8][$];
     longint      observed_cycle[8][$];
     longint      matched_cycle[8][$];
-    bit [2:0]    event_alarms[8][32];
+    bit [2:0]    event_alarms[8][32] = '{default: '{default: 0}};
 
     // statistics
-    int          records;
-    int          records_dropped;
-    int          events_matched;
-    int          events_dropped;
-    int          event_changes[3];
-    int          lost_seen;
-    int          steps;
-    int          coasts;
+    int          records = 0;
+    int          records_dropped = 0;
+    int          events_matched = 0;
+    int          events_dropped = 0;
+    int          event_changes[3] = '{default: 0};
+    int          lost_seen = 0;
+    int          steps = 0;
+    int          coasts = 0;
 
     // windows of dropped events, for reads of EVT_DROP_COUNT under traffic
     longint      drop_low[$];
@@ -295,7 +295,6 @@ package mfta_tb_pkg;
     function new(int lane_count);
       lanes = lane_count;
       model = new(lane_count);
-      error_limit = 20;
     endfunction
 
     function void fail(string text);
