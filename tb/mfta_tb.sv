@@ -145,6 +145,7 @@ module mfta_tb;
     int              random_idle_percent = 10;
     int              random_far_lane_percent = 3;
     int              workload_lane = 0;
+    bit              log_events = 0;
     bit              flow_blocked[8][32] = '{default: '{default: 0}};
     bit              lane_blocked[8] = '{default: 0};
     longint unsigned class_hz[8][4] = '{default: '{default: 0}};
@@ -176,6 +177,8 @@ module mfta_tb;
   bit [31:0]  crc_clk = 32'hFFFF_FFFF;
   bit [31:0]  crc_reg = 32'hFFFF_FFFF;
   longint     clk_steps = 0;
+  int         event_log_lane[$];
+  longint     event_log_cycle[$];
 
   // bounds of the RC counters
   longint     rec_low = 0;
@@ -234,6 +237,10 @@ module mfta_tb;
       if (evt_ready) begin
         sb.observe(seen_data, cycle + 1);
         evt_total++;
+        if (ctl.log_events) begin
+          event_log_lane.push_back(int'(seen_data[63:61]));
+          event_log_cycle.push_back(cycle + 1);
+        end
       end else begin
         evt_pending_last = 1;
         evt_data_last = seen_data;
@@ -1266,6 +1273,11 @@ module mfta_tb;
       bit [31:0] data;
       bit [15:0] holes[$];
 
+      // the rate holding register starts at 0
+      reg_write(class_addr(0, 2, RATE_HI), 32'h0000_ABCD);
+      reg_expect(class_addr(0, 2, RATE_LO), 0);
+      reg_expect(class_addr(0, 2, RATE_HI), 32'h0000_ABCD);
+
       reg_write(ADDR_ID, 32'h1234_5678);
       reg_expect(ADDR_ID, ID_SPEC);
       reg_write(ADDR_CONFIG, 32'hFFFF_FFFF);
@@ -2180,6 +2192,11 @@ module mfta_tb;
                    trial % 8 - 4, 3, 2, "shift write");
       end
 
+      // a whole-lane clear holds the queue behind 512 clear words
+      for (int trial = 0; trial < 2; trial++)
+        race_trial(0, 1, 1, lane_base(0), clear_word(trial ? 3'b101 : 3'b111, 1, 0), trial * 6 - 3, 4, 2,
+                   "lane clear");
+
       // freeze against records: a wider window, since the control register crosses without the lane
       for (int trial = 0; trial < 8; trial++)
         race_trial(0, 1, 1, ADDR_CONTROL, trial % 2 ? 32'h0 : 32'h1, trial % 8 - 6, 4, 2, "freeze", 30);
@@ -2232,16 +2249,49 @@ module mfta_tb;
             send(source_record(lane, flow), (index % 12 == 11) ? 1 : 0);
             index++;
           end
-        if ((round == 2 || round == 5) && hold_ready_low) begin
+        if (round == 2 && hold_ready_low) begin
           wait_sent();
-          wait_clk(round == 5 ? 60 : 0);
-          ctl.evt_mode = (round == 2) ? EVT_LOW : EVT_HIGH;
+          ctl.evt_mode = EVT_LOW;
+        end
+        if (round == 5 && hold_ready_low) begin
+          wait_sent();
+          wait_clk(60);
+          ctl.log_events = 1;
+          ctl.evt_mode = EVT_HIGH;
         end
       end
       wait_sent();
       wait_clk(100);
       ctl.evt_mode = EVT_HIGH;
+      if (hold_ready_low)
+        check_round_robin();
       quiesce();
+    endtask
+
+    // Full queues drain one event a cycle, each lane once in every run of as many events as lanes
+    task check_round_robin();
+      int  count;
+      bit  seen[8];
+      count = 6 * lanes;
+      ctl.log_events = 0;
+      if (event_log_lane.size() < count) begin
+        fail($sformatf("only %0d events after evt_ready rose on full queues", event_log_lane.size()));
+        return;
+      end
+      for (int i = 1; i < count; i++)
+        if (event_log_cycle[i] != event_log_cycle[i - 1] + 1)
+          fail($sformatf("full queues: no event in cycle %0d", event_log_cycle[i - 1] + 1));
+      for (int start = 0; start + lanes <= count; start++) begin
+        seen = '{default: 0};
+        for (int i = start; i < start + lanes; i++) begin
+          if (seen[event_log_lane[i]])
+            fail($sformatf("full queues: lane %0d served twice in %0d events from cycle %0d", event_log_lane[i], lanes,
+                           event_log_cycle[start]));
+          seen[event_log_lane[i]] = 1;
+        end
+      end
+      event_log_lane.delete();
+      event_log_cycle.delete();
     endtask
 
     task check_alarms_against_events();
