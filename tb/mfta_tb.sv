@@ -561,7 +561,7 @@ module mfta_tb;
 
 
 
-  // Next record of a flow's source, with an optional extra path delay
+  // Next record of a flow's source
   function automatic bit [111:0] source_record(int lane, int flow);
     bit [63:0] arrival;
     bit [31:0] rtp;
