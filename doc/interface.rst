@@ -94,7 +94,8 @@ The port runs on ``reg_clk`` with a four-phase handshake:
 
 1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` (for a write) stable. It raises
    ``reg_req`` only while ``reg_ack`` is low.
-2. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid from that cycle until ``reg_ack`` falls.
+2. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid from that cycle until ``reg_ack`` falls. For a
+   write it reads 0.
 3. The host drops ``reg_req``. It must keep the address and data stable until it sees ``reg_ack``.
 4. The block drops ``reg_ack``.
 
