@@ -95,3 +95,134 @@ check-floorplan-fails: $(BUILD_DIR)/place.odb
 
 versions:
 	@$(tool_versions)
+
+# PROJECT CHECKS
+# Short checks of our own beside the sign-off command. Each has a twin target that runs it on a case from
+# tests/cases and passes only when the check rejects that case.
+CHECKS := $(BUILD_DIR)/checks
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+CHECK_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SCAN_DB ?= $(BUILD_DIR)/place.odb
+CLOCK_DB ?= $(BUILD_DIR)/cts.odb
+CLOCK_CORNERS := slow typical fast
+
+include tools/checks.mk
+
+.PHONY: checks check-reset-x check-reset-x-fails check-scan check-scan-fails check-clocks check-clocks-fails \
+    equiv equiv-layout equiv-fails
+checks: check-reset-x check-scan check-clocks equiv
+
+# SIMULATION MODELS
+# The kit's flop models change Q in the same time step as their clock pin, which loses bits behind a clock
+# tree in some event-driven simulators. The run-time copy gives Q a delay of 0.1 ns, so that no result
+# rests on the simulator's order of events.
+SIM_CELLS := $(CHECKS)/models/cells.v
+SIM_MODELS := $(SIM_CELLS) $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$(SIM_CELLS): $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' \
+	    -e 's/buf (Q_N, int_fwire_IQN);/buf #0.1 (Q_N, int_fwire_IQN);/' $< > $@.new
+	@grep -q 'buf #0.1 (Q, int_fwire_IQ);' $@.new || { echo "no flop output found in the cell models"; exit 1; }
+	@mv $@.new $@
+
+# $(call expect,LOG,MARK,STATUS): show the check's lines, and fail unless it exited 0 and printed MARK PASS
+expect = grep -h -i '^$(2)' $(1); test $(3) = 0 && grep -q -i '^$(2) PASS' $(1) || \
+    { grep -q -i '^$(2) FAIL' $(1) || tail -n 5 $(1); exit 1; }
+# $(call expect_fail,LOG,MARK,WHAT): pass only when the check printed MARK FAIL and WHAT
+expect_fail = grep -h -i '^$(2)' $(1); grep -q -i '^$(2) FAIL' $(1) && grep -q "$(3)" $(1) || \
+    { tail -n 5 $(1); echo "the check did not reject the case"; exit 1; }
+
+# UNKNOWN CONTROL OUTPUTS AFTER RESET
+# Four-state runs from an unknown start on the RTL and the synthesized netlist; RESET_X_NETLISTS may add
+# a layout's netlist.
+RESET_X_NETLISTS ?= $(NETLIST)
+check-reset-x: $(SIM_CELLS) $(RESET_X_NETLISTS)
+	@mkdir -p $(CHECKS)/reset_x
+	@echo "rtl:"; $(call check_simulate,check_reset_x_tb,$(RTL_FILES) tb/check_reset_x_tb.sv,$(CHECKS)/reset_x/rtl.log); \
+	    status=$$?; $(call expect,$(CHECKS)/reset_x/rtl.log,x check,$$status)
+	@for netlist in $(RESET_X_NETLISTS); do \
+	    echo "$$netlist:"; log=$(CHECKS)/reset_x/$$(echo $$netlist | tr / _).log; \
+	    $(call check_simulate,check_reset_x_tb,$$netlist tb/check_reset_x_tb.sv,$$log); \
+	    status=$$?; $(call expect,$$log,x check,$$status); \
+	done
+
+# The event output's flop without its reset, in a patched copy of the RTL and in a copy of the netlist.
+check-reset-x-fails: $(SIM_CELLS) $(NETLIST)
+	@rm -rf $(CHECKS)/reset_x_bad && mkdir -p $(CHECKS)/reset_x_bad/source
+	@cp --parents $(RTL_FILES) $(CHECKS)/reset_x_bad/source
+	@patch -s -p1 -d $(CHECKS)/reset_x_bad/source < tests/cases/x_check_unreset.patch
+	@sed -f tests/cases/x_check_unreset.sed $(NETLIST) > $(CHECKS)/reset_x_bad/netlist.v
+	@! cmp -s $(NETLIST) $(CHECKS)/reset_x_bad/netlist.v || { echo "the case changed nothing in the netlist"; exit 1; }
+	@echo "rtl without the reset:"; \
+	    $(call check_simulate,check_reset_x_tb,$(addprefix $(CHECKS)/reset_x_bad/source/,$(RTL_FILES)) tb/check_reset_x_tb.sv,$(CHECKS)/reset_x_bad/rtl.log); \
+	    $(call expect_fail,$(CHECKS)/reset_x_bad/rtl.log,x check,evt_valid unknown)
+	@echo "netlist without the reset:"; \
+	    $(call check_simulate,check_reset_x_tb,$(CHECKS)/reset_x_bad/netlist.v tb/check_reset_x_tb.sv,$(CHECKS)/reset_x_bad/netlist.log); \
+	    $(call expect_fail,$(CHECKS)/reset_x_bad/netlist.log,x check,evt_valid unknown)
+
+# SCAN SHIFT
+# The chains are traced in the database, and its netlist shifts a pattern through all 16 in shift mode.
+$(CHECKS)/scan/scan_netlist.v: $(SCAN_DB) flow/check_scan_chains.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@$(call check_layout,flow/check_scan_chains.tcl,CHECK_DB=$< CHECK_DIR=$(@D) CHECK_DAMAGE=,$(@D)/chains.log) || \
+	    { grep FAIL $(@D)/chains.log; tail -n 5 $(@D)/chains.log; rm -f $@; exit 1; }
+
+check-scan: $(CHECKS)/scan/scan_netlist.v $(SIM_CELLS)
+	@$(call check_simulate,check_scan_tb,$(<D)/check_scan_chains_pkg.sv $< tb/check_scan_tb.sv,$(<D)/shift.log); \
+	    status=$$?; $(call expect,$(<D)/shift.log,scan check,$$status)
+
+# One chain cut open, and two flops of another chain trading scan inputs. The case names its chain, which
+# must pass undamaged and fail here.
+check-scan-fails: check-scan
+	@for case in scan_chain_cut scan_chain_swapped; do \
+	    folder=$(CHECKS)/$$case; mkdir -p $$folder; echo "$$case:"; \
+	    $(call check_layout,flow/check_scan_chains.tcl,CHECK_DB=$(SCAN_DB) CHECK_DIR=$$folder CHECK_DAMAGE=tests/cases/$$case.tcl,$$folder/chains.log) || \
+	        { tail -n 5 $$folder/chains.log; exit 1; }; \
+	    grep '^damage' $$folder/chains.log; \
+	    chain=$$(sed -n 's/^damage: chain \([0-9]*\),.*/\1/p' $$folder/chains.log); \
+	    $(call check_simulate,check_scan_tb,$$folder/check_scan_chains_pkg.sv $$folder/scan_netlist.v tb/check_scan_tb.sv,$$folder/shift.log); \
+	    $(call expect_fail,$$folder/shift.log,scan check,^scan check: chain $$chain of .* bits wrong); \
+	done
+
+# CLOCK INSERTION, SKEW AND SLEW
+# One session a corner and mode on the database after the clock tree; CHECK_SPEF=FILE reads extracted
+# parasitics in place of the placement estimate.
+CLOCK_MODES := func:$(SDC_FUNC) shift:$(SDC_SHIFT)
+measure_clocks = for corner in $(CLOCK_CORNERS); do for pair in $(CLOCK_MODES); do \
+    mode=$${pair%%:*}; sdc=$$(echo $$pair | cut -d : -f 2); log=$(1)/$$mode.$$corner.log; \
+    $(call check_layout,flow/measure_clocks.tcl,CHECK_DB=$(CLOCK_DB) SDC_FILE=$$sdc MEASURE_MODE=$$mode \
+        MEASURE_CORNER=$$corner CHECK_SPEF=$(CHECK_SPEF) CHECK_DAMAGE=$(2),$$log); status=$$?; \
+    sed -n '/^clocks in/,/^CLOCK CHECK/p' $$log; $(3); done; done
+
+check-clocks: $(CLOCK_DB)
+	@mkdir -p $(CHECKS)/clocks; failed=0; \
+	$(call measure_clocks,$(CHECKS)/clocks,,test $$status = 0 && grep -q '^CLOCK CHECK PASS' $$log || \
+	    { grep -q '^CLOCK CHECK FAIL' $$log || tail -n 3 $$log; failed=1; }); exit $$failed
+
+# An SRAM clocked behind six delay cells, and a clock slew limit that the tree does not meet.
+check-clocks-fails: $(CLOCK_DB)
+	@mkdir -p $(CHECKS)/clocks_bad; \
+	$(call measure_clocks,$(CHECKS)/clocks_bad,tests/cases/clocks_bad.tcl,grep -q '^CLOCK CHECK FAIL' $$log && \
+	    grep -q 'pins over' $$log || { tail -n 3 $$log; echo "the check did not reject the case"; exit 1; })
+
+# EQUIVALENCE
+# The synthesized netlist, and a layout's netlist with its chains, against the RTL.
+equiv: $(NETLIST)
+	$(call equivalence_setup,$<,$(CHECKS)/equiv_synth,)
+	@$(call equivalence_run,$(CHECKS)/equiv_synth)
+
+equiv-layout: $(CHECKS)/scan/scan_netlist.v $(NETLIST)
+	$(call equivalence_setup,$<,$(CHECKS)/equiv_layout,scan)
+	@$(call equivalence_run,$(CHECKS)/equiv_layout)
+
+# The acknowledge flop of the synthesized netlist stuck; the proof must end in a difference, not in no answer.
+equiv-fails: $(NETLIST)
+	@mkdir -p $(CHECKS)/equiv_bad
+	@sed -f tests/cases/equiv_ack_stuck.sed $< > $(CHECKS)/equiv_bad/changed.v
+	@! cmp -s $< $(CHECKS)/equiv_bad/changed.v || { echo "the case changed nothing in the netlist"; exit 1; }
+	$(call equivalence_setup,$(CHECKS)/equiv_bad/changed.v,$(CHECKS)/equiv_bad/job,)
+	@$(call equivalence_run,$(CHECKS)/equiv_bad/job); status=$$?; \
+	    test $$status = 1 && echo "equivalence rejected the changed netlist" || \
+	    { echo "exit $$status, where a difference gives 1"; exit 1; }
