@@ -129,7 +129,7 @@ $(SIM_CELLS): $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # $(call expect,LOG,MARK,STATUS): show the check's lines, and fail unless it exited 0 and printed MARK PASS
 expect = grep -h -i '^$(2)' $(1); test $(3) = 0 && grep -q -i '^$(2) PASS' $(1) || \
-    { grep -q -i '^$(2) FAIL' $(1) || tail -n 5 $(1); exit 1; }
+    { grep -q -i '^$(2) FAIL' $(1) || { tail -n 5 $(1); echo "the check did not run to its end"; }; exit 1; }
 # $(call expect_fail,LOG,MARK,WHAT): pass only when the check printed MARK FAIL and WHAT
 expect_fail = grep -h -i '^$(2)' $(1); grep -q -i '^$(2) FAIL' $(1) && grep -q "$(3)" $(1) || \
     { tail -n 5 $(1); echo "the check did not reject the case"; exit 1; }
