@@ -6,6 +6,7 @@ SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # $(call synthesize): the flat netlist and its reports in $(BUILD_DIR)/synth
 define synthesize
@@ -19,12 +20,14 @@ endef
 # $(call layout_step,STAGE): one session on flow/STAGE.tcl, logged in $(BUILD_DIR)/logs
 define layout_step
 @mkdir -p $(BUILD_DIR)/logs
-BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FUNC) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/$(1).tcl \
+BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FUNC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+    $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/$(1).tcl \
     > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 endef
 
-# $(call layout_check,DATABASE,DAMAGE): the floorplan and scan check, on a copy of the design that DAMAGE may spoil
-layout_check = BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FUNC) CHECK_DB=$(1) CHECK_DAMAGE=$(2) \
+# $(call layout_check,DATABASE,DAMAGE,STAGE): the floorplan and scan check, on a copy of the design that DAMAGE
+# may spoil; STAGE is placed or final
+layout_check = BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FUNC) CHECK_DB=$(1) CHECK_DAMAGE=$(2) CHECK_STAGE=$(3) \
     $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) flow/check_floorplan.tcl
 
 # Simulation and equivalence, for the bench and the proofs
