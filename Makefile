@@ -13,8 +13,9 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan place cts check-floorplan check-floorplan-fails versions FORCE
-all: cts
+.PHONY: all synth floorplan pdn scan place cts global_route route final gds flow check-floorplan \
+    check-floorplan-final check-floorplan-fails versions FORCE
+all: flow
 
 # CONTENT SUMS
 # A stage reruns when the sha256 of its inputs and settings changes, never for a date alone.
@@ -38,7 +39,7 @@ $(NETLIST): $(SUMS)/synth
 synth: $(NETLIST)
 
 # LAYOUT
-FLOW := flow/settings.tcl $(SDC_FUNC) tools/tools.mk
+FLOW := flow/settings.tcl flow/reports.tcl $(SDC_FUNC) tools/tools.mk $(LAYOUT_HOOKS)
 
 $(SUMS)/floorplan: flow/floorplan.tcl $(FLOW) $(NETLIST) FORCE
 	$(call content_sum)
@@ -74,20 +75,62 @@ $(BUILD_DIR)/place.odb: $(SUMS)/place
 	$(call layout_step,place)
 place: $(BUILD_DIR)/place.odb
 
-$(SUMS)/cts: flow/cts_trial.tcl $(FLOW) $(BUILD_DIR)/place.odb FORCE
+$(SUMS)/cts: flow/cts.tcl $(FLOW) $(BUILD_DIR)/place.odb FORCE
 	$(call content_sum)
 $(BUILD_DIR)/cts.odb: $(SUMS)/cts
-	$(call layout_step,cts_trial)
-	@cat $(BUILD_DIR)/reports/cts_latency.rpt
+	$(call layout_step,cts)
+	@cat $(BUILD_DIR)/reports/cts_insertion.rpt
 cts: $(BUILD_DIR)/cts.odb
+
+$(SUMS)/global_route: flow/global_route.tcl $(FLOW) $(BUILD_DIR)/cts.odb FORCE
+	$(call content_sum)
+$(BUILD_DIR)/global_route.odb: $(SUMS)/global_route
+	$(call layout_step,global_route)
+global_route: $(BUILD_DIR)/global_route.odb
+
+$(SUMS)/route: flow/route.tcl $(FLOW) $(BUILD_DIR)/global_route.odb FORCE
+	$(call content_sum)
+$(BUILD_DIR)/route.odb: $(SUMS)/route
+	$(call layout_step,route)
+route: $(BUILD_DIR)/route.odb
+
+FINAL_DEF := $(BUILD_DIR)/final/$(DESIGN).def
+$(SUMS)/final: flow/final.tcl $(FLOW) $(BUILD_DIR)/route.odb FORCE
+	$(call content_sum)
+$(FINAL_DEF): $(SUMS)/final
+	$(call layout_step,final)
+	@cat $(BUILD_DIR)/reports/final_insertion.rpt
+final: $(FINAL_DEF)
+
+# GDS
+# KLayout merges the routed DEF with the kit's cell layouts.
+PYTHON_EXE ?= python3
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+KIT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+GDS := $(BUILD_DIR)/final/$(DESIGN).gds
+$(SUMS)/gds: flow/gds.py $(FINAL_DEF) FORCE
+	$(call content_sum)
+$(GDS): $(SUMS)/gds
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ $(KIT_MAP) --lef $(KIT_LEF) --cells $(KIT_GDS) \
+	    > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(BUILD_DIR)/logs/gds.log
+gds: $(GDS)
+
+flow: $(GDS)
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/place.odb
-	$(call layout_check,$<,)
+	$(call layout_check,$<,,placed)
+
+check-floorplan-final: $(FINAL_DEF)
+	$(call layout_check,$(BUILD_DIR)/final.odb,,final)
 
 # The check must reject a placed design with an SRAM turned away from its lane and a pin on the wrong edge.
 check-floorplan-fails: $(BUILD_DIR)/place.odb
-	@if $(call layout_check,$<,tests/cases/floorplan_bad.tcl) > $(BUILD_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+	@if $(call layout_check,$<,tests/cases/floorplan_bad.tcl,placed) > $(BUILD_DIR)/logs/check_floorplan_bad.log 2>&1; then \
 	    echo "floorplan check passed a bad floorplan"; exit 1; \
 	else \
 	    grep FAIL $(BUILD_DIR)/logs/check_floorplan_bad.log; echo "floorplan check rejected the bad case"; \

@@ -90,13 +90,19 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach layer {TopMetal1 TopMetal2} {
-        if {[$wire getLength [$tech findLayer $layer]] > 0} { check 0 "[$net getName] is routed on $layer" }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] in {TopMetal1 TopMetal2}} {
+            check 0 "[$net getName] is routed on [$layer getName]"
+            break
+        }
     }
 }
 
 # MACROS
-# Even lanes face their SRAM row from below (R0, pins down), odd lanes from above (MX, pins up).
+# Three SRAMs a lane, in R0 or MX only, each with its pin edge towards its engine's capture flops.
 set macro_area 0.0
 set cell_area 0.0
 set macros {}
@@ -111,17 +117,34 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
 }
-check {[llength $macros] == 12} "[llength $macros] SRAMs, not 12"
+set lanes {}
+foreach inst $macros {
+    if {[regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} { dict incr lanes $lane }
+}
+check {[dict size $lanes] == 3 && [llength $macros] == 9} "[llength $macros] SRAMs in [dict size $lanes] lanes, not 9 in 3"
 set grid [$tech getManufacturingGrid]
 foreach inst $macros {
     set name [$inst getName]
     set orient [$inst getOrient]
-    check {[regexp {gen_lane\\?\[(\d+)\\?\]} $name -> lane]} "$name is in no lane"
-    set wanted [expr {$lane % 2 ? "MX" : "R0"}]
-    check {$orient eq $wanted} "$name is $orient, not $wanted with its pins towards lane $lane"
+    set box [$inst getBBox]
+    check {$orient in {R0 MX}} "$name is $orient, not R0 or MX"
+    set engine [string range $name 0 [string first u_sram $name]-1]
+    set capture_y {}
+    foreach flop [$block getInsts] {
+        if {[string first "${engine}capture_q" [$flop getName]] == 0} { lappend capture_y [lindex [$flop getLocation] 1] }
+    }
+    if {[llength $capture_y]} {
+        set mean_y [expr {[tcl::mathop::+ {*}$capture_y] / double([llength $capture_y])}]
+        if {$orient eq "MX"} {
+            check {$mean_y >= [$box yMax]} "$name has its pins up, but its capture flops lie below it"
+        } else {
+            check {$mean_y < [$box yMin]} "$name has its pins down, but its capture flops lie above it"
+        }
+    } else {
+        check 0 "$name has no capture flops"
+    }
     lassign [$inst getLocation] x y
     check {$x % $grid == 0 && $y % $grid == 0} "$name is off the manufacturing grid"
-    set box [$inst getBBox]
     check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} "$name is outside the core"
     set halo [expr {round($halo_other * $dbu)}]
     set pin_halo [expr {round($halo_pin_edge * $dbu)}]
@@ -149,13 +172,22 @@ check {$intruders == 0} "$intruders cells lie in SRAM halos"
 
 # UTILIZATION
 # Standard cells (no fill or decap) and macros over the core area, counted here rather than by the tools.
+# The final layout must sit at the target. A placed one must lie below it by no more than the growth
+# that the tree, repair and hold cells will bring.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
     [expr {100 * $utilization}] $cell_area $macro_area $core_area]
-check {abs($utilization - $target_utilization) <= $utilization_tolerance} \
-    [format "utilization %.1f%% is not within %.0f points of %.0f%%" [expr {100 * $utilization}] \
-        [expr {100 * $utilization_tolerance}] [expr {100 * $target_utilization}]]
+if {$::env(CHECK_STAGE) eq "final"} {
+    check {abs($utilization - $target_utilization) <= $utilization_tolerance} \
+        [format "utilization %.1f%% is not within %.0f points of %.0f%%" [expr {100 * $utilization}] \
+            [expr {100 * $utilization_tolerance}] [expr {100 * $target_utilization}]]
+} else {
+    set least [expr {$target_utilization - $placed_growth * $cell_area / $core_area}]
+    check {$utilization <= $target_utilization && $utilization >= $least - $utilization_tolerance} \
+        [format "placed utilization %.1f%% is outside %.1f%% to %.0f%%" [expr {100 * $utilization}] \
+            [expr {100 * ($least - $utilization_tolerance)}] [expr {100 * $target_utilization}]]
+}
 
 # SCAN CHAINS
 # Each chain is followed from its scan input through scan data pins and buffers to its scan output.
@@ -190,7 +222,7 @@ proc next_link {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found [list flop $inst $inverted]
-            } elseif {[string match sg13g2_buf_* $master]} {
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 lappend nets [list [[$inst findITerm X] getNet] $inverted]
             } elseif {[string match sg13g2_inv_* $master]} {
                 lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
@@ -200,10 +232,36 @@ proc next_link {net} {
     return $found
 }
 
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { incr scan_flops }
+# The reset synchronizers' flops stay plain flops off the chains, cleared from their reset port through
+# buffers alone; every other flop is a scan flop.
+proc reset_port {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
 }
+
+set scan_flops 0
+set synchronizer_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdfrbp* $master]} {
+        incr scan_flops
+    } elseif {[$inst findITerm CLK] ne "NULL" && ![string match *lgcp* $master]} {
+        set name [$inst getName]
+        set port [reset_port [[$inst findITerm RESET_B] getNet]]
+        if {[string match {*stage[12]_q*} $name] && $port in {rst_n reg_rst_n}} {
+            incr synchronizer_flops
+        } else {
+            check 0 "$name is a $master, neither a scan flop nor a reset synchronizer stage"
+        }
+    }
+}
+check {$synchronizer_flops == 10} "$synchronizer_flops reset synchronizer flops, not the two of each of five synchronizers"
 set chained 0
 set chains_found 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_dfrbp*}
+set_dont_use $dont_use
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[regexp {gen_lane\\?\[0\\?\].*gen_engine\\?\[0\\?\]} [$inst getName]] && [[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
-        $inst setOrient MX
+        $inst setOrient [expr {[$inst getOrient] eq "MX" ? "R0" : "MX"}]
     }
 }
 set pin [lindex [[$block findBTerm rec_valid] getBPins] 0]
