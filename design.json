@@ -52,7 +52,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": null,
-    "sdc": ["constraints/mfta_func.sdc", "constraints/mfta_shift.sdc"]
+    "sdc": ["constraints/mfta_func.sdc"]
   },
   "goal": {"figure": "bench_mrecords_per_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

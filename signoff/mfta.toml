@@ -7,6 +7,11 @@ synth = "build/mfta/synth/mfta.v"
 def = "build/mfta/final/mfta.def"
 gds = "build/mfta/final/mfta.gds"
 
+# The layout is written with the kit's own LEF files, whose TopVia1 rule is named viaTop1Array.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 # MODES
 [[mode]]
 name = "func"
@@ -19,6 +24,7 @@ sdc = ["constraints/mfta_shift.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 
 # SCAN
 [[inserted]]
