@@ -146,8 +146,9 @@ CHECKS := $(BUILD_DIR)/checks
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 CHECK_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-SCAN_DB ?= $(BUILD_DIR)/place.odb
-CLOCK_DB ?= $(BUILD_DIR)/cts.odb
+SCAN_DB ?= $(BUILD_DIR)/final.odb
+CLOCK_DB ?= $(BUILD_DIR)/final.odb
+CHECK_SPEF ?= $(BUILD_DIR)/final/$(DESIGN).spef
 CLOCK_CORNERS := slow typical fast
 
 include tools/checks.mk
@@ -180,7 +181,7 @@ expect_fail = grep -h -i '^$(2)' $(1); grep -q -i '^$(2) FAIL' $(1) && grep -q "
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
 # Four-state runs from an unknown start on the RTL and the synthesized netlist; RESET_X_NETLISTS may add
 # a layout's netlist.
-RESET_X_NETLISTS ?= $(NETLIST)
+RESET_X_NETLISTS ?= $(NETLIST) $(BUILD_DIR)/final/$(DESIGN).v
 check-reset-x: $(SIM_CELLS) $(RESET_X_NETLISTS)
 	@mkdir -p $(CHECKS)/reset_x
 	@echo "rtl:"; $(call check_simulate,check_reset_x_tb,$(RTL_FILES) tb/check_reset_x_tb.sv,$(CHECKS)/reset_x/rtl.log); \
@@ -269,3 +270,34 @@ equiv-fails: $(NETLIST)
 	@$(call equivalence_run,$(CHECKS)/equiv_bad/job); status=$$?; \
 	    test $$status = 1 && echo "equivalence rejected the changed netlist" || \
 	    { echo "exit $$status, where a difference gives 1"; exit 1; }
+
+# FLOW GATE
+# The final layout holds legal macros, connected supplies, routed nets, no router violation and no negative
+# slack, except where signoff/pending lists the item.
+.PHONY: check-flow check-flow-fails early ci ci-function
+check-flow: $(FINAL_DEF)
+	@$(call check_layout,flow/check_flow.tcl,FLOW_CHECK_CASE=,$(BUILD_DIR)/logs/check_flow.log); status=$$?; \
+	    grep -v -e '^\[' -e '^read' -e '^wrote' -e '^Warning' -e 'generated-by' $(BUILD_DIR)/logs/check_flow.log; \
+	    test $$status = 0 && grep -q '^FLOW CHECK PASS' $(BUILD_DIR)/logs/check_flow.log
+
+# A turned macro, a cut supply pin and a net without wires, in the session's copy of the final database.
+check-flow-fails: $(FINAL_DEF)
+	@$(call check_layout,flow/check_flow.tcl,FLOW_CHECK_CASE=tests/cases/flow_bad.tcl,$(BUILD_DIR)/logs/check_flow_bad.log); \
+	    grep -e '^FAIL' -e '^FLOW CHECK' $(BUILD_DIR)/logs/check_flow_bad.log; \
+	    grep -q '^FLOW CHECK FAIL' $(BUILD_DIR)/logs/check_flow_bad.log && grep -q 'orientation R90' $(BUILD_DIR)/logs/check_flow_bad.log && \
+	    grep -q 'supply pins unconnected' $(BUILD_DIR)/logs/check_flow_bad.log && grep -q 'nets without wires' $(BUILD_DIR)/logs/check_flow_bad.log || \
+	    { echo "the flow check did not reject the case"; exit 1; }
+
+# CONTINUOUS INTEGRATION
+# The sign-off command on the sources, the flow at full size through routing, the early sign-off run on
+# the placed layout, and the project's own checks on the final layout.
+SIGNOFF := signoff
+SIGNOFF_CORES ?= 8
+ci-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
+
+early: $(BUILD_DIR)/place.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+ci: ci-function flow check-flow check-flow-fails early check-floorplan check-floorplan-final check-floorplan-fails \
+    check-reset-x check-scan check-clocks equiv-layout
