@@ -301,3 +301,15 @@ early: $(BUILD_DIR)/place.odb
 
 ci: ci-function flow check-flow check-flow-fails early check-floorplan check-floorplan-final check-floorplan-fails \
     check-reset-x check-scan check-clocks equiv-layout
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks.
+.PHONY: signoff picture
+signoff: flow
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
+	$(MAKE) check-flow checks
+
+# LAYOUT PICTURE
+# doc/layout.png is generated here from the final GDS and committed for the README.
+picture: $(GDS)
+	klayout -zz -r flow/picture.py -rd gds=$(GDS) -rd png=doc/layout.png
