@@ -69,3 +69,9 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n", "u_reg_port.req_level", "u_reg_core.done_level"]
 modes = ["shift"]
 reason = "shift mode holds both resets released and moves only the scan chains, which keep the two clocks apart"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["rec_data[1]", "rec_data[2]", "rec_data[3]", "rec_data[4]", "rec_data[5]", "rec_data[6]", "rec_data[7]"]
+reason = "flag bits 7:1 of the record are reserved; the block reads only ts_first in bit 0"
