@@ -40,8 +40,9 @@ Record and lanes
 ----------------
 
 A record is ``{flow[7:0], arrival_ns[63:0], rtp_ts[31:0], flags[7:0]}``. ``flow[7:5]`` is the lane and ``flow[4:0]`` the
-flow within it. The parser ties each 10GbE port to one lane, so four lanes carry the eight-port minimum-frame worst case
-of 119 M records/s with margin.
+flow within it. The parser ties each 10GbE port to one lane. The block has three lanes
+(``LANES = 3``): four did not fit the 7 mm2 outline at 62% (run r004), and three carry the eight-port minimum-frame
+worst case of 119 M records/s with three ports on a lane at most (44.6 M/s against 65 M/s).
 
 The intake registers every record at the port. One cycle later it is written into its lane's queue of four entries, or
 dropped and counted when its lane is not below ``LANES``. ``rec_ready`` is a flop. It is high when the core is out of
@@ -311,19 +312,24 @@ Data flows west to east and the lanes are horizontal bands. Records enter on the
 the register port and the clocks sit on the north edge (``clk`` at the middle, ``reg_*`` west of it) and the scan ports
 on the south.
 
-Each lane's three SRAMs form a row (3 x 784.48 um = 2353 um with two 80 um channels), facing the lane's logic with their
-pin edge: lane 0 below row 0 (R0, pins down), lane 1 above row 1 (MX, pins up), lane 2 below row 2 (R0) and lane 3
-above row 3 (MX). Rows 1 and 2, and rows 0 and 3, do not touch: lanes 1 and 2 share the middle band, lanes 0 and 3 have
-the bottom and top bands. The west corridor (about 360 um) holds the intake and reaches lanes 0 and 3, the east
-corridor (about 320 um) holds the event generator.
+Each lane's three SRAMs form a row (3 x 784.48 um = 2353 um with two 80 um channels), facing the lane's logic with
+their pin edge. From the south: row 0 on the core's south edge (MX, pins up) faces lane 0, the middle band holds lane 0
+below lane 1, row 1 (R0, pins down) faces lane 1, row 2 lies back to back with it (MX, pins up) and faces lane 2, whose
+band runs along the north edge. The single row goes south because the north edge holds the clock and register port
+pins, whose logic must sit close to them, while the south edge holds only the scan pins. The west corridor holds the
+intake and the east corridor the event generator.
 
-Sizes, from the plan's estimate until the first synthesis replaces it:
+Sizes, from the final layout of run r009 (Media flow timing analyzer run records):
 
-- SRAM area: 12 x 784.48 x 191.34 um = 1.80 mm2.
-- Cells at synthesis about 2.2 mm2, about 2.4 mm2 on the final layout after the tree and repair.
-- Core at 62%: (1.80 + 2.4) / 0.62 = 6.8 mm2, about 3190 x 2130 um at 3:2, and the die 10 um larger on each side.
-- Bands: the core height less two SRAM pairs and their halos (4 x 191.34 + 100 um) leaves about 1265 um, split 315,
-  630 and 315 um.
+- SRAM area: 9 x 784.48 x 191.34 um = 1.351 mm2.
+- Cells: 1.957 mm2 at synthesis (r005), 2.300 mm2 after the scan swap, 2.639 mm2 on the final layout. The tree,
+  repair and hold cells added 14.7%.
+- Core at 62%: (2.639 + 1.351) / 0.62 = 6.435 mm2. On whole sites and rows at 3:2 the core is 6459 sites by 547 rows,
+  3100.32 x 2067.66 um (6.410 mm2), and the die is about 10 um larger on each side, 3120.48 x 2090.34 um
+  (6,522,864 um2). The final layout measures 62.2%.
+- Bands: the core height less three SRAM rows, their pin-edge halos and the halos between rows 1 and 2 leaves three
+  bands of 471.2 um; the middle band of 942.4 um holds two lanes. The west corridor is 320 um and the east corridor
+  266.7 um.
 
 Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the SRAM channels. Macros sit on the
 manufacturing grid in R0 or MX only. The grid has Metal1 rails, Metal5 horizontal straps that also cross the SRAM supply
@@ -340,5 +346,12 @@ Timing budget
 - SRAM inputs have about 1 ns of hold at the slow corner and need a delay cell each; the early SRAM clock helps there
   too.
 - Port flops sit within about 100 um of their pins.
-- Clock insertion is estimated at 2.6 to 3.3 ns to the far corners against the 3.0 ns limit, so a trial tree on the
-  placed trial netlist measures it before the floorplan is settled.
+- Clock insertion was estimated at 2.6 to 3.3 ns to the far corners against the 3.0 ns limit. On the final layout of
+  run r009 it is 2.42 ns at the slow corner without derates, with 0.41 ns of skew including the SRAMs' lead.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ee0711d``, the last change to rtl/. Later RTL changes need a reason from a report, a review
+or a failing test. The outline follows from the final layout's cell area as derived under Floorplan: a die of
+3120.48 x 2090.34 um, 6,522,864 um2.
