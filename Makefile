@@ -313,3 +313,85 @@ signoff: flow
 # doc/layout.png is generated here from the final GDS and committed for the README.
 picture: $(GDS)
 	klayout -zz -r flow/picture.py -rd gds=$(GDS) -rd png=doc/layout.png
+
+# HAND-OFF VIEWS
+# $(VIEWS) holds what chip integration takes from the final layout: GDS, abstract, a timing model for
+# each corner, netlist, parasitics and the constraints of both modes (doc/integration.rst).
+.PHONY: views check-views check-views-fails
+VIEWS := $(BUILD_DIR)/views
+VIEW_WORK := $(BUILD_DIR)/views_build
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_THREADS ?= 4
+FINAL_DB := $(BUILD_DIR)/final.odb
+FINAL_SPEF := $(BUILD_DIR)/final/$(DESIGN).spef
+# The flow's one extraction, at nominal interconnect, serves every corner.
+VIEW_SPEF := $(VIEWS)/$(DESIGN)_nominal.spef
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
+    $(VIEWS)/$(DESIGN).v $(VIEW_SPEF) $(VIEWS)/$(notdir $(SDC_FUNC)) $(VIEWS)/$(notdir $(SDC_SHIFT))
+
+views: check-views
+
+# The view sessions are short and run on fewer threads than the flow.
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_%.lib check-views check-views-fails: private THREADS = $(VIEW_THREADS)
+
+$(VIEWS)/$(DESIGN).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/final/$(DESIGN).v $@
+
+$(VIEW_SPEF): $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(FINAL_SPEF) $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: flow/views.tcl flow/settings.tcl $(FINAL_DEF)
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	@$(call check_layout,$<,VIEW=abstract VIEW_DIR=$(@D) VIEW_DB=$(FINAL_DB),$(BUILD_DIR)/logs/views_abstract.log) || \
+	    { tail -n 20 $(BUILD_DIR)/logs/views_abstract.log; exit 1; }
+	@echo "wrote $@"
+
+# The models are written from a copy of the functional constraints without set_driving_cell, so that the
+# driver of clk cannot enter every arc of a model. The chip drives the block with its own cells. The filter
+# deletes each line that begins with the command, and the copy is refused if the command is still in it.
+MODEL_SDC := $(VIEW_WORK)/$(DESIGN)_func_model.sdc
+$(MODEL_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@.new
+	@! grep -n set_driving_cell $@.new || { echo "set_driving_cell is still in the copy"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl flow/settings.tcl $(MODEL_SDC) $(FINAL_DEF)
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	@$(call check_layout,$<,SDC_FILE=$(MODEL_SDC) VIEW=$* VIEW_DIR=$(@D) VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(FINAL_SPEF),$(BUILD_DIR)/logs/views_$*.log) || \
+	    { tail -n 20 $(BUILD_DIR)/logs/views_$*.log; exit 1; }
+	@grep 'mean arrival' $(BUILD_DIR)/logs/views_$*.log
+	@echo "wrote $@"
+
+# Each view read in a fresh session: the abstract's pins, supplies and obstructions, and each model's
+# ports, arcs and nominal conditions, with the fast corner's outputs ahead of the slow one's.
+check-views: $(VIEW_FILES) flow/check_views.tcl
+	@mkdir -p $(VIEW_WORK)
+	@$(call check_layout,flow/check_views.tcl,VIEW_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)",$(VIEW_WORK)/check.log); \
+	    status=$$?; $(call expect,$(VIEW_WORK)/check.log,views check,$$status)
+
+# A fast model that carries the slow corner's delays, as one written with both corners loaded would, and
+# an abstract without its VDD pin.
+check-views-fails: $(VIEW_FILES) flow/check_views.tcl
+	@rm -rf $(VIEW_WORK)/bad && mkdir -p $(VIEW_WORK)/bad
+	@cp $(VIEWS)/$(DESIGN).v $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_WORK)/bad
+	@sed -e 's/slow_1p08V_125C/fast_1p32V_m40C/' -e 's/nom_voltage : 1.08/nom_voltage : 1.32/' \
+	    -e 's/nom_temperature : 125.0/nom_temperature : -40.0/' $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib \
+	    > $(VIEW_WORK)/bad/$(DESIGN)_fast_1p32V_m40C.lib
+	@sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(VIEWS)/$(DESIGN).lef > $(VIEW_WORK)/bad/$(DESIGN).lef
+	@! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEW_WORK)/bad/$(DESIGN).lef || { echo "the case changed nothing in the abstract"; exit 1; }
+	@$(call check_layout,flow/check_views.tcl,VIEW_DIR=$(VIEW_WORK)/bad VIEW_CORNERS="$(VIEW_CORNERS)",$(VIEW_WORK)/bad/check.log); \
+	    grep -e '^FAIL' -e '^VIEWS CHECK' $(VIEW_WORK)/bad/check.log | cut -c 1-160 | head -n 8; \
+	    grep -q '^VIEWS CHECK FAIL' $(VIEW_WORK)/bad/check.log && grep -q 'no supply pin VDD' $(VIEW_WORK)/bad/check.log && \
+	    grep -q 'not below' $(VIEW_WORK)/bad/check.log || { echo "the views check did not reject the case"; exit 1; }
+	@echo "views check rejected the case"

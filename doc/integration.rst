@@ -1,0 +1,285 @@
+Media flow timing analyzer integration notes
+============================================
+
+``mfta`` is a flat hard block in IHP SG13G2 of 3120.48 x 2090.34 um (6.523 mm2). It holds three lanes with nine
+512x64 SRAMs, runs its core on ``clk`` at 130 MHz and its register port on ``reg_clk`` at 50 MHz, and has one supply
+pair, ``VDD`` and ``VSS`` at 1.20 V. Signals use Metal1 to Metal5, the block's grid ends on TopMetal1, and TopMetal2 is
+left to the chip. The function and the ports are given in the Media flow timing analyzer specification and the Media
+flow timing analyzer interface. These notes cover what the chip needs to place, power, clock and time the block.
+
+Figures in these notes come from ``make views`` on the final layout built at ``ecb7e66`` with the timing repair's
+capacitance margin at 35%.
+
+Views
+-----
+
+``make views`` builds the views from the final layout and puts them in ``build/mfta/views/``. It then reads each of
+them in a fresh session (``make check-views``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``mfta.gds``
+     - final layout, with the cells and SRAMs merged in
+   * - ``mfta.lef``
+     - abstract with pins, supply pins on TopMetal1 and obstructions
+   * - ``mfta_slow_1p08V_125C.lib``
+     - timing model, slow corner
+   * - ``mfta_typ_1p20V_25C.lib``
+     - timing model, typical corner
+   * - ``mfta_fast_1p32V_m40C.lib``
+     - timing model, fast corner (the SRAM's fast view is characterized at -55 C)
+   * - ``mfta.v``
+     - final netlist, without fill cells and antenna diodes
+   * - ``mfta_nominal.spef``
+     - parasitics of the final layout
+   * - ``mfta_func.sdc``, ``mfta_shift.sdc``
+     - constraints of the functional and scan shift modes, as the block is signed off with them
+
+Each timing model is written in a session of its own with only that corner's libraries loaded, the extracted
+parasitics read and the functional constraints applied. With several corners loaded, every model would carry the slow
+corner's clock-to-output. The models are written from a copy of the functional constraints without
+``set_driving_cell``, which make derives from ``mfta_func.sdc`` at build time, so that no driver of ours enters an
+arc. The chip times the ports with its own drivers. In our flow the model came out the same with and without that
+line, but we keep the copy so that the model does not rest on that.
+
+The layout has one extraction, made with the only extraction rules that the flow has for IHP SG13G2, which describe
+nominal interconnect. That one SPEF serves all three corners, so it is named for its interconnect corner and not for a
+timing corner.
+
+The view check reads the abstract with the kit's technology LEF and each model with ``read_liberty``. It checks that
+the abstract and every model have exactly the netlist's ports, that the supply pins lie on TopMetal1 alone, that
+Metal1 to TopMetal1 are obstructed and TopMetal2 is not, and that every port has an arc, except ``scan_en`` and
+``scan_mode`` (constant in the functional mode) and the ports that the netlist leaves unconnected, which are
+``rec_data[7:1]`` (unused flags, Media flow timing analyzer interface, Record interface). It also checks each model's
+nominal voltage and temperature against its corner, and that at the fast corner every output's clock-to-output and
+each clock's tree delay are below the slow corner's, with the typical clock-to-output between them. The fast outputs
+came out at 0.42 to 0.47 times the slow ones. ``make check-views-fails`` runs the check on a fast model that carries
+the slow delays and on an abstract without its ``VDD`` pin, and passes only when both are rejected.
+
+The GDS, netlist, SPEF and constraints are copies of what the flow wrote. The SPEF and the functional constraints are
+read by each model's session. The GDS is not read again here.
+
+Constraints for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both SDC files set their port delays from the mean clock arrival at the block's registers. They do this with
+``at_mean_arrival``, a procedure of the sign-off command that they source from ``/opt/signoff/sdc.tcl``. It returns
+``-clock CLOCK -reference_pin PIN`` for the register closest to the mean, so that the budgets follow the tree, and
+runs in OpenROAD and OpenSTA with one corner or several. Reading the files elsewhere needs that file at the same
+path. Where it is not installed, the two ``at_mean_arrival`` lines can be replaced by ``-clock clk -reference_pin``
+and ``-clock reg_clk -reference_pin`` with a register clock pin of the reader's choice, or by ``-clock clk`` and
+``-clock reg_clk`` alone, with the mean arrival from the table under Clocks added to every input delay and taken off
+every output delay. The files also expect ``::clock_tree_built`` to be set to 1 before they are read, which makes both
+clocks propagated. They name the block's own ports, so they serve timing runs of the block alone. The chip times the
+block through the models, under its own constraints.
+
+Pins
+----
+
+Signal pins are 0.2 um wide on Metal2 (north and south edges) and Metal3 (east and west edges), on the die boundary.
+Positions run from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 10 30
+
+   * - Edge
+     - Ports
+     - Layer
+     - Along the edge (um)
+   * - west
+     - ``rec_valid``, ``rec_data[111:0]``, ``rec_ready``
+     - Metal3
+     - y 925.7 to 1165.1
+   * - east
+     - ``evt_valid``, ``evt_data[63:0]``, ``evt_ready``
+     - Metal3
+     - y 966.0 to 1124.8
+   * - north
+     - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+     - Metal2
+     - x 1302.7 to 1499.5
+   * - north
+     - ``reg_rst_n``, ``reg_clk``, ``clk``, ``rst_n``
+     - Metal2
+     - x 1510.1, 1520.2, 1560.5, 1580.2
+   * - south
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Metal2
+     - x 44.6 to 3073.9, in pairs
+   * - south
+     - ``scan_en``, ``scan_mode``
+     - Metal2
+     - x 1173.6, 1179.4
+
+The abstract carries the antenna areas of every connected signal pin, so the chip's router can judge the nets that
+reach them.
+
+Supplies and grid
+-----------------
+
+``VDD`` and ``VSS`` are pins of the abstract on TopMetal1, and the straps are the pins. Each net has 32 vertical
+straps, 4 um wide at a pitch of 100.8 um, from y = 11 um to y = 2080 um. ``VDD`` starts at x = 33.28 um and ``VSS``
+is 50.4 um to the right of each ``VDD`` strap. A few shorter TopMetal1 pieces over the SRAM rows belong to the same
+nets. Below TopMetal1 the grid has Metal1 rails, and Metal5 straps over the SRAMs, which cross the SRAMs' Metal4 supply
+pins.
+
+The chip connects from TopMetal2, with straps that cross ours and TopVia2 at the crossings (a macro grid with
+connections only). TopMetal2 must keep the kit's wide-metal spacing (TM2.bR) between its own straps.
+
+Static drop is limited to 2.5% per rail in all, shared between the chip and the block. The grid was sized so that
+the block's own drop stays under 1% of 1.20 V even when each strap is fed only at its ends (about 11 mV at 0.3 W),
+which leaves most of the limit to the chip. A TopMetal2 grid that crosses every strap feeds it along its length and
+lowers that figure. The sign-off drop analysis has not been run on the block yet.
+
+Clocks
+------
+
+Both clocks enter at the north edge and are buffered inside the block. The chip must bring ``clk`` to the block's pin
+early enough that the block's registers see it together with the registers of the packet parser and the capture
+controller, because the record and event budgets count from the mean arrival at our registers. ``reg_clk`` is
+asynchronous to ``clk`` and needs no relation to it.
+
+The table gives the arrival after an ideal edge at the pin. The mean is taken at the rising-edge registers with the
+5% derates, midway between early and late, as the constraints take it. The tree delays are the models' clock tree
+paths at zero input slew.
+
+=======  ==========================  ========================  ===========================  ======================
+Corner   ``clk`` mean at registers   ``clk`` tree, min / max   ``reg_clk`` mean at          ``reg_clk`` tree,
+                                                               registers                    min / max
+=======  ==========================  ========================  ===========================  ======================
+slow     2.186 ns                    1.930 / 2.332 ns          0.702 ns                     0.660 / 0.766 ns
+typical  1.430 ns                    1.248 / 1.532 ns          0.468 ns                     0.436 / 0.519 ns
+fast     0.987 ns                    0.857 / 1.087 ns          0.327 ns                     0.304 / 0.368 ns
+=======  ==========================  ========================  ===========================  ======================
+
+The constraints' driver on ``clk`` (sg13g2_buf_4) adds about 0.08 ns to the slow mean (2.267 ns from the same session
+with the driver left in). The SRAM clock pins are not counted in the mean. They lead the flops by about 0.23 ns at the
+slow corner on purpose, to give the SRAM read more time. The models' minimum period of ``clk`` is 7.569 ns at the slow
+corner against the 7.692 ns period.
+
+Port budgets
+------------
+
+Budgets are external delays at the pins, counted from the mean clock arrival at our registers (Media flow timing
+analyzer interface, Ports). Inputs are driven by sg13g2_buf_4 and outputs loaded with 20 fF in our sign-off. The model
+columns give the block's side, from the clock edge at the block's pin, at zero clock slew and 20 fF: the worst setup or
+latest clock-to-output at the slow corner, and the worst hold or earliest clock-to-output at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 12 18 18
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Model, slow
+     - Model, fast
+   * - ``rec_valid``, ``rec_data``
+     - ``clk``
+     - 2.9 ns
+     -
+     - setup 0.335 ns
+     - hold 0.738 ns
+   * - ``rec_ready``
+     - ``clk``
+     -
+     - 2.9 ns
+     - 3.567 ns
+     - 1.476 ns
+   * - ``evt_valid``, ``evt_data``
+     - ``clk``
+     -
+     - 3.8 ns
+     - 4.045 ns
+     - 1.341 ns
+   * - ``evt_ready``
+     - ``clk``
+     - 3.8 ns
+     -
+     - setup -0.215 ns
+     - hold 0.677 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 8 ns
+     -
+     - setup 1.157 ns
+     - hold 0.205 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     -
+     - 9 ns
+     - 2.859 ns
+     - 0.621 ns
+   * - ``scan_in``, ``scan_out``
+     - either
+     - 30% of the period
+     - 30% of the period
+     - setup 1.608 ns, output 3.634 ns
+     - hold 0.853 ns, output 0.776 ns
+
+Minimum delays are 0 at every port. Chains 14 and 15 and their scan ports belong to ``reg_clk``, the other chains to
+``clk``.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and release through a synchronizer in their own domain, so the chip
+may drive them from any logic. The models give them a setup arc against their clock and no hold arc.
+
+==============  ===================================  ===========================================================
+Reset           Minimum length                       Notes
+==============  ===================================  ===========================================================
+``rst_n``       4 ``clk`` cycles (30.8 ns)           clears the ``clk`` domain, then every engine clears its
+                                                     SRAM for about 1,030 cycles before ``rec_ready`` rises
+``reg_rst_n``   2 ``reg_clk`` cycles (40 ns)         clears the ``reg_clk`` side of the register port only
+==============  ===================================  ===========================================================
+
+The lengths and what each reset does alone are given in the Media flow timing analyzer interface, Resets. No port
+takes a transfer while the logic behind it is in reset, so the chip can start one in the first cycle after a reset
+ends.
+
+Scan
+----
+
+Every flop but those of the reset synchronizers is a scan flop. There are 16 chains, from ``scan_in[n]`` to
+``scan_out[n]``, stitched by location. Chains 0 to 13 hold about 1,680 ``clk`` flops each and chains 14 and 15 the
+85 ``reg_clk`` scan flops (42 and 43). No chain mixes the two clocks, so no lockup latch is needed.
+
+- Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` high (mode ``shift``).
+- ``scan_mode`` high holds every SRAM disabled and lets the tester drive the resets through ``rst_n`` and
+  ``reg_rst_n``, which are held released while shifting.
+- In functional use ``scan_en`` and ``scan_mode`` must be tied low.
+
+The timing models are of the functional mode, in which ``scan_en`` and ``scan_mode`` are constant and have no arcs.
+The shift mode is timed only with the netlist, the SPEF and ``mfta_shift.sdc``.
+
+Register port crossing
+----------------------
+
+The register port runs on ``reg_clk`` and hands each access to the core over a four-phase handshake between
+``reg_clk`` and ``clk`` (Media flow timing analyzer specification, Register port and crossing). The request and done
+levels pass through two-flop synchronizers, and the held address, data and read data are taken only after the level
+that qualifies them has crossed. Inside the block these paths are bounded by ``set_max_delay`` of one ``clk`` period,
+and their hold checks are false. The models leave out these exceptions, since they join registers inside the block and
+bound no port.
+
+At the chip, ``clk`` and ``reg_clk`` are asynchronous and no path of the chip's may be timed between them through the
+block. The host must follow the handshake of the Media flow timing analyzer interface, Register port.
+
+Not yet signed off
+------------------
+
+The block is not signed off. The state of every check is in the README (mfta: media flow timing analyzer, Targets and
+results). For integration the open points are:
+
+- The static IR drop analysis, DRC and LVS of the block have not been run.
+- These views are of the base revision. The views of the ECO revision are not built yet.
+- The timing models cover the functional mode only, and one extraction at nominal interconnect stands for all
+  corners.
+- The models have not been compared with flat timing of the block inside a chip.

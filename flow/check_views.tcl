@@ -1,0 +1,235 @@
+source flow/settings.tcl
+set view_dir $::env(VIEW_DIR)
+set corners $::env(VIEW_CORNERS)
+
+set failures 0
+proc fail {text} {
+    puts "FAIL $text"
+    incr ::failures
+}
+
+# PORTS OF THE NETLIST
+# Ports that no cell reads or drives have no arc in any model.
+set channel [open $view_dir/$design.v]
+set netlist [read $channel]
+close $channel
+set ports {}
+set body [string range $netlist 0 [string first "\n wire " $netlist]]
+foreach {- direction msb lsb name} [regexp -all -inline -line {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $body] {
+    if {$msb eq ""} {
+        dict set ports $name $direction
+    } else {
+        for {set bit $lsb} {$bit <= $msb} {incr bit} { dict set ports "$name\[$bit\]" $direction }
+    }
+}
+if {![dict size $ports]} { fail "no port declarations found in $design.v" }
+set connected [dict create]
+foreach {- net} [regexp -all -inline {\.\w+\(\s*([^()\s]+)\s*\)} $netlist] { dict set connected $net 1 }
+set unconnected [lmap port [dict keys $ports] { if {[dict exists $connected $port]} continue; set port }]
+puts "views check: $design.v has [dict size $ports] ports, unconnected: [expr {[llength $unconnected] ? $unconnected : "none"}]"
+unset netlist connected
+
+# ABSTRACT
+read_lef $tech_lef
+read_lef $view_dir/$design.lef
+set master NULL
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findMaster $design] ne "NULL"} { set master [$lib findMaster $design] }
+}
+if {$master eq "NULL"} {
+    fail "$design.lef holds no macro $design"
+} else {
+    set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    if {[$master getType] ne "BLOCK"} { fail "$design.lef: class [$master getType], not BLOCK" }
+    set edges [dict create north 0 south 0 east 0 west 0]
+    set lef_ports {}
+    foreach term [$master getMTerms] {
+        set name [$term getName]
+        set type [$term getSigType]
+        set layers {}
+        set boxes 0
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                incr boxes
+                lappend layers [[$box getTechLayer] getName]
+                if {$type ne "SIGNAL"} continue
+                if {[$box yMax] == $height} {
+                    dict incr edges north
+                } elseif {[$box yMin] == 0} {
+                    dict incr edges south
+                } elseif {[$box xMin] == 0} {
+                    dict incr edges west
+                } elseif {[$box xMax] == $width} {
+                    dict incr edges east
+                } else {
+                    fail "$design.lef: pin $name is not on the block's edge"
+                }
+            }
+        }
+        set layers [lsort -unique $layers]
+        if {!$boxes} { fail "$design.lef: pin $name has no shape" }
+        if {$type eq "SIGNAL"} {
+            lappend lef_ports $name
+        } elseif {$type in {POWER GROUND}} {
+            if {$layers ne $top_layer} { fail "$design.lef: supply pin $name on $layers, not on $top_layer alone" }
+            puts [format "views check: supply pin %s (%s) on %s, %d shapes" $name $type $layers $boxes]
+        } else {
+            fail "$design.lef: pin $name of use $type"
+        }
+    }
+    foreach supply {VDD VSS} {
+        if {[$master findMTerm $supply] eq "NULL"} { fail "$design.lef: no supply pin $supply" }
+    }
+    set missing [lmap port [dict keys $ports] { if {$port in $lef_ports} continue; set port }]
+    set extra [lmap port $lef_ports { if {[dict exists $ports $port]} continue; set port }]
+    if {[llength $missing]} { fail "$design.lef lacks ports [lrange $missing 0 9]" }
+    if {[llength $extra]} { fail "$design.lef has pins that the netlist lacks: [lrange $extra 0 9]" }
+    set blocked [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        if {$layer ni $blocked} { fail "$design.lef: no obstruction on $layer" }
+    }
+    if {"TopMetal2" in $blocked} { fail "$design.lef: an obstruction on TopMetal2, which the chip keeps" }
+    puts [format "views check: %s.lef block %.2f x %.2f um, %d signal pins (north %d, south %d, east %d, west %d), obstructions on %s" \
+        $design [expr {$width / $dbu}] [expr {$height / $dbu}] [llength $lef_ports] \
+        [dict get $edges north] [dict get $edges south] [dict get $edges east] [dict get $edges west] $blocked]
+}
+
+# TIMING MODELS
+# read_liberty proves each file readable. The arcs are then taken from its text as
+# {pin related_pin timing_type early first_value}, where early groups carry an sdf_cond and the first value
+# is at the smallest slew and load.
+proc model_arcs {file} {
+    set arcs {}
+    set arc {}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+            if {[llength $arc]} { lappend arcs $arc }
+            set arc [expr {[string match *timing* $line] ? [list $pin "" "" 0 ""] : {}}]
+            continue
+        }
+        if {![llength $arc]} continue
+        if {[regexp {related_pin : "([^"]+)"} $line -> related]} { lset arc 1 $related }
+        if {[regexp {timing_type : (\w+)} $line -> type]} { lset arc 2 $type }
+        if {[string match *sdf_cond* $line]} { lset arc 3 1 }
+        if {[lindex $arc 4] eq "" && [regexp {values\("\s*([-0-9.eE+]+)} $line -> value]} { lset arc 4 $value }
+    }
+    if {[llength $arc]} { lappend arcs $arc }
+    close $channel
+    return $arcs
+}
+
+set constant_ports {scan_en scan_mode}   ;# held by case analysis in the functional mode
+set clock_to_output [dict create]
+set clock_tree [dict create]
+foreach corner $corners {
+    set file $view_dir/${design}_$corner.lib
+    set library ${design}_$corner
+    read_liberty $file
+    set cell [get_lib_cells -quiet $library/$design]
+    if {![llength $cell]} {
+        fail "[file tail $file]: no cell $library/$design"
+        continue
+    }
+    set lib_ports [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]
+    set missing [lmap port [dict keys $ports] { if {$port in $lib_ports} continue; set port }]
+    set extra [lmap port $lib_ports { if {[dict exists $ports $port]} continue; set port }]
+    if {[llength $missing]} { fail "[file tail $file] lacks ports [lrange $missing 0 9]" }
+    if {[llength $extra]} { fail "[file tail $file] has pins that the netlist lacks: [lrange $extra 0 9]" }
+
+    # Nominal conditions as the corner's name gives them
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {_(\d+)p(\d+)V_(m?)(\d+)C$} $corner -> volts hundredths minus degrees]} {
+        fail "corner $corner names no voltage and temperature"
+        continue
+    }
+    set voltage $volts.$hundredths
+    set temperature [expr {$minus eq "m" ? -$degrees : $degrees}]
+    foreach {key value unit} [list nom_voltage $voltage V nom_temperature $temperature C] {
+        if {![regexp "$key : (\[-0-9.\]+)" $text -> nominal]} {
+            fail "[file tail $file]: no $key"
+        } elseif {$nominal != $value} {
+            fail "[file tail $file]: $key $nominal, not $value $unit"
+        }
+    }
+    unset text
+
+    set arcs [model_arcs $file]
+    set timed [lsort -unique [lmap arc $arcs { lindex $arc 0 }]]
+    set untimed {}
+    foreach port [dict keys $ports] {
+        if {$port in $timed || $port in $unconnected} continue
+        if {$port in $constant_ports} { lappend untimed $port; continue }
+        fail "[file tail $file]: port $port has no arc"
+    }
+    foreach arc $arcs {
+        lassign $arc pin related type early value
+        if {$value eq ""} {
+            fail "[file tail $file]: $type arc of $pin without values"
+            continue
+        }
+        if {$type eq "rising_edge" && !$early} {
+            dict set clock_to_output $corner $pin $value
+        }
+        if {$type eq "max_clock_tree_path"} {
+            dict set clock_tree $corner $pin $value
+        }
+    }
+    foreach clock {clk reg_clk} {
+        if {![dict exists $clock_tree $corner $clock]} { fail "[file tail $file]: no clock tree path of $clock" }
+    }
+    set checks [llength [lsearch -all -regexp $arcs {setup_rising|hold_rising}]]
+    set outputs [expr {[dict exists $clock_to_output $corner] ? [dict size [dict get $clock_to_output $corner]] : 0}]
+    puts [format "views check: %s readable, %d pins, %d arcs (%d setup and hold, %d clock-to-output), clock tree %s, no arcs on %s" \
+        [file tail $file] [llength $lib_ports] [llength $arcs] $checks $outputs \
+        [expr {[dict exists $clock_tree $corner] ? [dict get $clock_tree $corner] : "none"}] $untimed]
+}
+
+# CORNERS APART
+# Every output is faster at the fast corner than at the slow one, with the typical between, and so is
+# each clock's tree. A model written with several corners loaded would show the slow figures throughout.
+set slow [lsearch -inline $corners slow*]
+set fast [lsearch -inline $corners fast*]
+set typical [lsearch -inline $corners typ*]
+if {$slow eq "" || $fast eq ""} {
+    fail "no slow and fast corner among $corners"
+} elseif {[dict exists $clock_to_output $slow] && [dict exists $clock_to_output $fast]} {
+    set ratios {}
+    dict for {pin slow_value} [dict get $clock_to_output $slow] {
+        if {![dict exists $clock_to_output $fast $pin]} {
+            fail "$pin has a clock-to-output arc at $slow only"
+            continue
+        }
+        set fast_value [dict get $clock_to_output $fast $pin]
+        lappend ratios [expr {$fast_value / $slow_value}]
+        if {$fast_value >= $slow_value} {
+            fail "$pin clock-to-output $fast_value ns at $fast, not below $slow_value ns at $slow"
+        }
+        if {$typical ne "" && [dict exists $clock_to_output $typical $pin]} {
+            set typical_value [dict get $clock_to_output $typical $pin]
+            if {$typical_value <= $fast_value || $typical_value >= $slow_value} {
+                fail "$pin clock-to-output $typical_value ns at $typical, not between $fast_value and $slow_value ns"
+            }
+        }
+    }
+    foreach clock {clk reg_clk} {
+        if {[dict exists $clock_tree $fast $clock] && [dict exists $clock_tree $slow $clock] && \
+            [dict get $clock_tree $fast $clock] >= [dict get $clock_tree $slow $clock]} {
+            fail "$clock tree path [dict get $clock_tree $fast $clock] ns at $fast, not below [dict get $clock_tree $slow $clock] ns"
+        }
+    }
+    if {[llength $ratios]} {
+        puts [format "views check: clock-to-output at %s over %s: %.2f to %.2f, %d outputs" $fast $slow \
+            [tcl::mathfunc::min {*}$ratios] [tcl::mathfunc::max {*}$ratios] [llength $ratios]]
+    }
+}
+
+if {$failures} {
+    puts "VIEWS CHECK FAIL: $failures faults"
+} else {
+    puts "VIEWS CHECK PASS"
+}
