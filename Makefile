@@ -300,7 +300,7 @@ early: $(BUILD_DIR)/place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
 ci: ci-function flow check-flow check-flow-fails early check-floorplan check-floorplan-final check-floorplan-fails \
-    check-reset-x check-scan check-clocks equiv-layout
+    check-reset-x check-scan check-clocks equiv-layout views check-views check-views-fails
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks.
