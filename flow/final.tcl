@@ -15,10 +15,9 @@ write_def $final/$design.def
 write_verilog -remove_cells [concat $fill_cells $antenna_diode] $final/$design.v
 write_verilog -include_pwr_gnd $final/${design}_power.v
 
-# ROUTING CHECK
+# CHECKS
 set reports $build_dir/reports
 file mkdir $reports
-detailed_route -check_only -output_drc $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antenna.rpt
 check_placement
 

@@ -28,13 +28,16 @@ report_worst_slack -min -digits 3
 # The routes' wires replace the placement's estimates. Hold at the SRAM clock pins keeps its own margin.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "lib_pin_name == A_CLK"]
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 hold_drift_reserve 1
 repair_timing -setup -setup_margin $setup_margin
 hold_drift_reserve 0
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
 repair_timing -hold -hold_margin $hold_margin
 set_clock_uncertainty -hold $hold_uncertainty $sram_clock_pins
+# Setup repair buffers without the margins, and one of its inverters drove a wire across the SRAM
+# pair that sign-off read at 309 fF against 300, so the margins are applied once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The guides bring the global routes of the last stage.
 read_guides $build_dir/global_route.guide
 
 # ANTENNAS

@@ -79,7 +79,8 @@ set skew_limit 0.6
 # TIMING REPAIR
 set setup_margin 0.1
 set slew_margin 10                     ;# percent, for the extracted wires to come
-set cap_margin 20
+set cap_margin 35                     ;# a flop output read 305 fF against 300 in sign-off at 20
+set max_wire_length 800                ;# um; routed detours round the SRAMs doubled a net's load
 set hold_margin 0.05
 set sram_hold_margin 0.1               ;# the SRAM's hold time of about 1 ns moves most across corners
 set hold_uncertainty 0.05              ;# as the constraints give it for both clocks
