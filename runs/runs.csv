@@ -3,3 +3,9 @@ r001,2026-12-25,bc9b2d5+,trial clock tree,4,0.000,0.000,-0.730,n/a,n/a,5339655
 r002,2026-12-25,bc9b2d5+,synthesis,3,n/a,n/a,n/a,n/a,n/a,3577464
 r003,2026-12-25,bc9b2d5+,synthesis,2,n/a,n/a,n/a,n/a,n/a,2392746
 r004,2026-12-25,7a0f6f3,trial clock tree,4,0.000,0.000,-0.660,n/a,n/a,5340702
+r005,2026-12-25,ee0711d,synthesis,3,n/a,n/a,n/a,n/a,n/a,3307892
+r006,2026-12-25,ee0711d+,placement,3,0.000,0.000,-0.646,n/a,n/a,3790119
+r007,2026-12-25,ee0711d+,clock tree,3,0.000,0.000,0.050,n/a,n/a,3943677
+r008,2026-12-25,ee0711d+,final views,3,0.000,0.000,0.064,0,0,3962578
+r009,2026-12-25,ecc74ba,final views,3,0.000,0.000,0.022,0,0,3989905
+r010,2026-12-25,597fa3a,final views,3,0.000,0.000,0.020,0,0,3989261
