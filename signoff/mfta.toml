@@ -64,12 +64,6 @@ from = ["u_reg_core.rdata_hold"]
 gated_by = ["u_reg_port.u_done_sync.stage2_q"]
 reason = "read data holder, loaded as done rises and kept until the next access; the port loads it only under the synchronized done"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n", "u_reg_port.req_level", "u_reg_core.done_level"]
-modes = ["shift"]
-reason = "shift mode holds both resets released and moves only the scan chains, which keep the two clocks apart"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"
