@@ -308,31 +308,43 @@ and capture leave the arrays and their outputs alone and the capture flops load 
 Floorplan
 ---------
 
-Data flows west to east and the lanes are horizontal bands. Records enter on the west edge, events leave on the east,
-the register port and the clocks sit on the north edge (``clk`` at the middle, ``reg_*`` west of it) and the scan ports
-on the south.
+Data flows west to east and the lanes are horizontal bands. Records enter on the west edge, events
+leave on the east, the register port and the clocks sit on the north edge (``clk`` at the middle,
+``reg_*`` west of it) and the scan ports on the south.
 
-Each lane's three SRAMs form a row (3 x 784.48 um = 2353 um with two 80 um channels), facing the lane's logic with
-their pin edge. From the south: row 0 on the core's south edge (MX, pins up) faces lane 0, the middle band holds lane 0
-below lane 1, row 1 (R0, pins down) faces lane 1, row 2 lies back to back with it (MX, pins up) and faces lane 2, whose
-band runs along the north edge. The single row goes south because the north edge holds the clock and register port
-pins, whose logic must sit close to them, while the south edge holds only the scan pins. The west corridor holds the
-intake and the east corridor the event generator.
+Each lane's three SRAMs form a row (3 x 784.48 um with two 80 um channels, 2513 um) that faces the
+lane's logic with its pin edge. From the south:
 
-Sizes, from the final layout of run r009 (Media flow timing analyzer run records):
+- row 0 on the core's south edge, MX (pins up), below lane 0;
+- the middle band, 942 um, with lane 0 in its lower half and lane 1 in its upper half;
+- row 1, R0 (pins down), above lane 1, and row 2, MX (pins up), back to back with it;
+- lane 2's band, 471 um, along the north edge.
 
-- SRAM area: 9 x 784.48 x 191.34 um = 1.351 mm2.
-- Cells: 1.957 mm2 at synthesis (r005), 2.300 mm2 after the scan swap, 2.639 mm2 on the final layout. The tree,
-  repair and hold cells added 14.7%.
-- Core at 62%: (2.639 + 1.351) / 0.62 = 6.435 mm2. On whole sites and rows at 3:2 the core is 6459 sites by 547 rows,
-  3100.32 x 2067.66 um (6.410 mm2), and the die is about 10 um larger on each side, 3120.48 x 2090.34 um
-  (6,522,864 um2). The final layout measures 62.2%.
-- Bands: the core height less three SRAM rows, their pin-edge halos and the halos between rows 1 and 2 leaves three
-  bands of 471.2 um; the middle band of 942.4 um holds two lanes. The west corridor is 320 um and the east corridor
-  266.7 um.
+The single row goes to the south edge because the north edge carries the clock and register port
+pins, whose flops sit within about 100 um of them, while the south edge carries only the scan pins.
+Those stand in the corridors and in the channels of row 0, each chain's pair in the gap nearest to
+its stretch of the core. The west corridor (320 um) holds the intake and reaches lane 2 past rows 1
+and 2, and the east corridor (267 um) holds the event generator.
 
-Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the SRAM channels. Macros sit on the
-manufacturing grid in R0 or MX only. The grid has Metal1 rails, Metal5 horizontal straps that also cross the SRAM supply
+The outline comes from the three-lane synthesis (Media flow timing analyzer run records, r005) and
+the growth measured on the first layout (r008):
+
+- cells at synthesis: 1.957 mm2 without the SRAMs;
+- after the scan swap: 2.300 mm2 (14.5 um2 more on each of the 23,602 flops outside the reset
+  synchronizers);
+- final layout: the tree, repair and hold cells added 13.6% in r008, so we take 14%, 2.622 mm2;
+- SRAMs: 9 x 784.48 x 191.34 um = 1.351 mm2;
+- core at 62%: (2.622 + 1.351) / 0.62 = 6.408 mm2, rounded up to 6459 sites by 547 rows,
+  3100.32 x 2067.66 um (6.410 mm2);
+- die: 10.08 um wider and 11.34 um taller on each side, 3120.48 x 2090.34 um (6.523 mm2);
+- bands: the core height less the three rows, their 20 um pin-edge halos and the two 10 um halos
+  between rows 1 and 2 (654 um), shared out equally, 471 um a lane.
+
+The final layout of run r010 holds 2.638 mm2 of cells at 62.2%, counted by our own floorplan check.
+Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the channels of row 0 and
+of the pair of rows 1 and 2. Macros sit on the manufacturing grid in R0 or MX only.
+
+The grid has Metal1 rails, Metal5 horizontal straps that also cross the SRAM supply
 pins on Metal4, TopMetal1 vertical straps and block supply pins on TopMetal1. TopMetal2 carries nothing of ours. Static
 IR drop stays within 2.5% on each rail. Signals route on Metal1 to Metal5.
 
@@ -341,8 +353,9 @@ Timing budget
 
 - The loop gets two stages of 7.692 ns less 0.23 ns uncertainty, clock-to-output, setup and 5% derate, about 6.3 ns of
   logic each.
-- SRAM read: 6.8 ns derated leaves about 0.35 ns. The SRAM clock pins are on an early branch of the tree, up to 0.3 ns
-  ahead of the engine flops and inside the 0.6 ns skew, split close to the SRAMs.
+- SRAM read: 6.8 ns derated leaves about 0.35 ns. The SRAM clock pins are on an early branch of the tree, about
+  0.24 ns ahead of the engine flops at the slow corner and inside the 0.6 ns skew; each SRAM's branch splits one
+  buffer above its pin.
 - SRAM inputs have about 1 ns of hold at the slow corner and need a delay cell each; the early SRAM clock helps there
   too.
 - Port flops sit within about 100 um of their pins.
