@@ -43,7 +43,9 @@
       "+test=events",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=product",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

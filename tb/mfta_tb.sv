@@ -142,6 +142,8 @@ module mfta_tb;
     bit              cmd_we = 0;
     bit [15:0]       cmd_addr = 0;
     bit [31:0]       cmd_wdata = 0;
+    int              cmd_hold = 0;
+    int              req_hold_max = 0;
     int              random_idle_percent = 10;
     int              random_far_lane_percent = 3;
     int              workload_lane = 0;
@@ -313,6 +315,8 @@ module mfta_tb;
 
   host_state_t host_state = HOST_IDLE;
   bit [31:0]   cmd_rdata = 0;
+  bit          cmd_acked = 0;
+  int          hold_left = 0;
   longint      cmd_rq_cycle = 0;
   longint      cmd_ack_cycle = 0;
   longint      cmd_rq_rec_total = 0;
@@ -349,7 +353,7 @@ module mfta_tb;
         fail("unknown reg_rdata while reg_ack is high");
       if (seen_ack === 1'b1 && host_state == HOST_IDLE && reg_rst_n)
         fail("reg_ack without a request");
-      if (seen_ack === 1'b1 && host_state == HOST_ACKED && !ctl.cmd_we && seen_rdata !== cmd_rdata)
+      if (seen_ack === 1'b1 && cmd_acked && !ctl.cmd_we && seen_rdata !== cmd_rdata)
         fail($sformatf("reg_rdata changed from %h to %h while reg_ack is high", cmd_rdata, seen_rdata));
     end
 
@@ -360,6 +364,7 @@ module mfta_tb;
         ctl.host_busy = 0;
         host_state = HOST_IDLE;
       end
+      cmd_acked = 0;
       reg_req = 0;
     end else begin
       case (host_state)
@@ -371,6 +376,8 @@ module mfta_tb;
             reg_addr = ctl.cmd_addr;
             reg_wdata = ctl.cmd_we ? ctl.cmd_wdata : noise_data;
             host_state = HOST_REQ;
+            cmd_acked = 0;
+            hold_left = ctl.cmd_hold;
             cmd_rq_cycle = cycle;
             cmd_rq_rec_total = rec_total_ring[(cycle - 2) & 63];
             cmd_rq_drop_total = drop_total_ring[(cycle - 2) & 63];
@@ -381,10 +388,16 @@ module mfta_tb;
             reg_wdata = noise_data;
           end
         end
+        // A slow host keeps the request up for a while after the acknowledge
         HOST_REQ: begin
-          if (seen_ack === 1'b1) begin
+          if (seen_ack === 1'b1 && !cmd_acked) begin
             cmd_rdata = seen_rdata;
             cmd_ack_cycle = reg_posedge_cycle;
+            cmd_acked = 1;
+          end
+          if (cmd_acked && hold_left > 0) begin
+            hold_left--;
+          end else if (cmd_acked) begin
             reg_req = 0;
             host_state = HOST_ACKED;
           end
@@ -392,6 +405,7 @@ module mfta_tb;
         default: begin
           if (seen_ack !== 1'b1) begin
             host_state = HOST_IDLE;
+            cmd_acked = 0;
             ctl.host_busy = 0;
           end
         end
@@ -590,6 +604,11 @@ module mfta_tb;
     if (addr[15:11] == 5'b00010)
       return int'(addr[10:8]);
     return -1;
+  endfunction
+
+  // A record drawn before its lane or flow was blocked, not yet taken by the port
+  function automatic bit waiting_at_port(int lane, int flow);
+    return rec_have && record_lane(rec_current) == lane && (flow < 0 || record_flow(rec_current) == flow);
   endfunction
 
   function automatic bit traffic_quiet();
@@ -859,6 +878,25 @@ module mfta_tb;
 
 
 
+  // Record at a random arrival time that the rate puts just above a whole tick, with that tick as its RTP timestamp.
+  // Its latency sample then falls in bins 0 to 3, and every error of the product from column 51 up, and most from
+  // column 48 up, move it to another bin. The low 64 bits of arrival x rate are drawn and the arrival solved from
+  // them, which needs an odd rate.
+  function automatic bit [111:0] product_record(int lane, int flow, bit [63:0] rate, bit [63:0] inverse);
+    bit [63:0] low_word;
+    bit [63:0] arrival;
+    bit [47:0] ticks;
+    for (int tries = 0; tries < 8; tries++) begin
+      low_word = rng.next64();
+      low_word[63:48] = 16'(rng.range(2, 6));
+      arrival = low_word * inverse;
+      ticks = mfta_model::ticks(arrival, rate);
+      if (ticks[15:0] < 4)
+        break;
+    end
+    return make_record(lane, flow, arrival, ticks[47:16], 1);
+  endfunction
+
   // RANDOM TRAFFIC AND HOST OPERATIONS
 
   // Draws are taken one statement at a time: simulators order the arguments of a call differently.
@@ -1054,6 +1092,7 @@ module mfta_tb;
       ctl.cmd_we = we;
       ctl.cmd_addr = addr;
       ctl.cmd_wdata = wdata;
+      ctl.cmd_hold = (ctl.req_hold_max > 0) ? rng.below(ctl.req_hold_max + 1) : 0;
       ctl.host_aborted = 0;
       ctl.host_busy = 1;
       ctl.host_start = 1;
@@ -1168,7 +1207,7 @@ module mfta_tb;
       saved = ctl.evt_mode;
       ctl.evt_mode = EVT_HIGH;
       count = 0;
-      while (cycle < sb.issue_bound(lane, flow) + 12) begin
+      while (cycle < sb.issue_bound(lane, flow) + 12 || waiting_at_port(lane, flow)) begin
         wait_clk(1);
         count++;
         if (count > 100_000) begin
@@ -1933,6 +1972,44 @@ module mfta_tb;
       ctl.retract_percent = 0;
     endtask
 
+    // Random rates in every class of every lane, renewed every batch, against arrival times spread over all 64 bits
+    task test_product();
+      bit [63:0] rates[8][4];
+      bit [63:0] inverses[8][4];
+      int        flow;
+
+      for (int lane = 0; lane < lanes; lane++) begin
+        for (int class_number = 0; class_number < 4; class_number++) begin
+          reg_write(class_addr(lane, class_number, GAIN), gain_word(rng.range(0, 3), rng.range(8, 14)));
+          reg_write(class_addr(lane, class_number, SHIFT), random_shift(14, 18, 3, 0, 0));
+          reg_write(class_addr(lane, class_number, THRESH), random_thresh());
+        end
+        for (flow = 0; flow < 4; flow++)
+          set_flow(lane, flow, 1, flow);
+      end
+
+      for (int batch = 0; batch < 16; batch++) begin
+        for (int lane = 0; lane < lanes; lane++)
+          for (int class_number = 0; class_number < 4; class_number++) begin
+            rates[lane][class_number] = rng.next64() | 64'd1;
+            inverses[lane][class_number] = inverse64(rates[lane][class_number]);
+            set_rate(lane, class_number, rates[lane][class_number]);
+          end
+        for (int i = 0; i < 64; i++)
+          for (int lane = 0; lane < lanes; lane++) begin
+            flow = rng.below(4);
+            send(product_record(lane, flow, rates[lane][flow], inverses[lane][flow]));
+          end
+        quiesce();
+      end
+
+      for (int lane = 0; lane < lanes; lane++)
+        for (flow = 0; flow < 4; flow++) begin
+          check_flow_state(lane, flow);
+          check_flow_bins(lane, flow, flow == 0 ? 7 : 4, 1);
+        end
+    endtask
+
     task test_sameflow();
       longint    walk[$];
       bit [31:0] data;
@@ -2373,19 +2450,25 @@ module mfta_tb;
       join
     endtask
 
-    // Reset values of a sample of registers and of the first and last words of every memory
-    task check_reset_values();
-      int class_number;
+    // Reset values of the global registers, of every class register, of the state of the first `flows` flows of
+    // each lane, and of the first and last words of every memory. Each flow's and class's entry is a register of
+    // its own, so every entry that carried traffic before the reset is read.
+    task check_reset_values(int flows);
       reg_expect(ADDR_SCRATCH, 0);
       reg_expect(ADDR_CONTROL, 0);
       reg_expect(ADDR_EVT_DROP_COUNT, 0);
       reg_expect(ADDR_ID, ID_SPEC);
       for (int lane = 0; lane < lanes; lane++) begin
-        class_number = rng.below(4);
-        reg_expect(class_addr(lane, class_number, rng.below(5)), 0);
-        reg_expect(flow_addr(lane, rng.below(32), FLOW_CONFIG), 0);
+        for (int class_number = 0; class_number < 4; class_number++)
+          for (int offset = RATE_LO; offset <= THRESH; offset++)
+            reg_expect(class_addr(lane, class_number, offset), 0);
+        for (int flow = 0; flow < flows; flow++) begin
+          reg_expect(flow_addr(lane, flow, FLOW_CONFIG), 0);
+          reg_expect(flow_addr(lane, flow, PHASE_HI), 0);
+          reg_expect(flow_addr(lane, flow, PHASE_LO), 0);
+          reg_expect(flow_addr(lane, flow, FLOW_STATUS), STATUS_RESET);
+        end
         reg_expect(flow_addr(lane, rng.below(32), FLOW_STATUS), STATUS_RESET);
-        reg_expect(flow_addr(lane, rng.below(32), PHASE_HI), 0);
         for (int engine = 0; engine < 3; engine++) begin
           reg_expect(hist_addr(lane, engine, 0, rng.below(2)), 0);
           reg_expect(hist_addr(lane, engine, 31, 30 + rng.below(2)), 0);
@@ -2458,6 +2541,17 @@ module mfta_tb;
 
       // mid-traffic, then a histogram read of a last cleared word in the first cycle after the reset
       random_setup(8);
+
+      // every flow of every lane holds state before the reset
+      for (int lane = 0; lane < lanes; lane++)
+        for (int flow = 8; flow < 32; flow++)
+          set_flow(lane, flow, 1, rng.below(4));
+      for (int round = 0; round < 2; round++)
+        for (int flow = 0; flow < 32; flow++)
+          for (int lane = 0; lane < lanes; lane++)
+            send(source_record(lane, flow));
+      wait_sent();
+
       ctl.gen_mode = GEN_RANDOM;
       ctl.evt_mode = EVT_RANDOM;
       ctl.evt_ready_percent = 70;
@@ -2473,7 +2567,7 @@ module mfta_tb;
         fail("access served before the memory clear ended");
       account(0, hist_addr(lanes - 1, 2, 31, 31), 0, data);
       ctl.evt_mode = EVT_HIGH;
-      check_reset_values();
+      check_reset_values(32);
 
       // traffic goes on after the reset, as after power-up
       quiesce();
@@ -2539,6 +2633,8 @@ module mfta_tb;
       longint    rq;
       int        lane;
 
+      // a slow host, which keeps the request up to eight cycles past the acknowledge
+      ctl.req_hold_max = 8;
       random_setup(8);
       ctl.gen_mode = GEN_RANDOM;
       run_random(20, 0);
@@ -2557,6 +2653,13 @@ module mfta_tb;
 
       // in each cycle of a write and of a read, traffic on
       reg_reset_sweep(3, 10);
+
+      // in the cycle after the request, at several phases of the two clocks, so that the request also falls in
+      // the cycle in which the core starts the access
+      for (int phase = 0; phase < 8; phase++) begin
+        wait_clk(phase);
+        reg_reset_sweep(2, 1);
+      end
 
       // during a whole-lane clear; the next write must be served on its own after the clear
       lane = lanes - 1;
@@ -2628,7 +2731,7 @@ module mfta_tb;
         reg_expect(ADDR_SCRATCH, value);
       end
       reg_write(ADDR_SCRATCH, 0);
-      check_reset_values();
+      check_reset_values(4);
 
       // reg_rst_n alone at two cycles: the core keeps its state and the traffic goes on
       quiesce();
@@ -2664,7 +2767,7 @@ module mfta_tb;
       host_finish(data, ok);
       wait_ready(core_released);
       reg_expect(ADDR_SCRATCH, 0);
-      check_reset_values();
+      check_reset_values(4);
 
       // each cycle of a read and of a write, at the minimum lengths
       ctl.gen_mode = GEN_NONE;
@@ -2751,6 +2854,7 @@ module mfta_tb;
     case (test_name)
       "features": run.test_features();
       "random": run.test_random();
+      "product": run.test_product();
       "sameflow": run.test_sameflow();
       "races": run.test_races();
       "events": run.test_events();

@@ -109,6 +109,15 @@ package mfta_tb_pkg;
     return int'(rec[108:104]);
   endfunction
 
+  // Inverse of an odd number modulo 2^64; each step of Newton's iteration doubles the correct low bits
+  function automatic bit [63:0] inverse64(bit [63:0] value);
+    bit [63:0] inverse;
+    inverse = value;
+    for (int i = 0; i < 5; i++)
+      inverse = inverse * (64'd2 - value * inverse);
+    return inverse;
+  endfunction
+
   // CRC-32, reflected, one bit at a time from bit 0
   function automatic bit [31:0] crc32(bit [31:0] crc, bit [63:0] data, int bits);
     bit feedback;

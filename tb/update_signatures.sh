@@ -10,7 +10,7 @@ files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".j
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $work/runs.txt
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module mfta_tb -Mdir $work/obj -j 8 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module mfta_tb -Mdir $work/obj -j 4 \
     $files \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
