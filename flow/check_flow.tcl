@@ -91,8 +91,8 @@ if {$unrouted > 0} { judge mfta:routing:opens "$unrouted nets without wires" }
 puts "routing  $unrouted unrouted nets"
 
 # ROUTER DRC
-# The final stage writes the router's own check; a missing report is a failure, not a zero.
-set drc_file $build_dir/reports/final_drc.rpt
+# The routing stage writes the router's last check; a missing report is a failure, not a zero.
+set drc_file $build_dir/reports/route_drc.rpt
 if {![file exists $drc_file]} {
     judge mfta:routing "no router check report $drc_file"
 } else {
