@@ -9,3 +9,4 @@ r007,2026-12-25,ee0711d+,clock tree,3,0.000,0.000,0.050,n/a,n/a,3943677
 r008,2026-12-25,ee0711d+,final views,3,0.000,0.000,0.064,0,0,3962578
 r009,2026-12-25,ecc74ba,final views,3,0.000,0.000,0.022,0,0,3989905
 r010,2026-12-25,597fa3a,final views,3,0.000,0.000,0.020,0,0,3989261
+r011,2026-12-25,597fa3a,sign-off (whole; drc unfinished),3,0.000,0.000,0.055,0,0,3989261
