@@ -293,6 +293,8 @@ check-flow-fails: $(FINAL_DEF)
 # the placed layout, and the project's own checks on the final layout.
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run (commit it afterwards).
+SIGNOFF_ARGS ?=
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 
@@ -306,7 +308,7 @@ ci: ci-function flow check-flow check-flow-fails early check-floorplan check-flo
 # The whole sign-off run on the final layout, then the project's own checks.
 .PHONY: signoff picture
 signoff: flow
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) check-flow checks
 
 # LAYOUT PICTURE

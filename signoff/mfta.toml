@@ -12,6 +12,12 @@ gds = "build/mfta/final/mfta.gds"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# DECKS
+# Over 10,000 cells a release leaves the kit's extra rules out; whole runs do the same, since on this
+# 6.5 mm2 die each extra-rule deck ran for over an hour without a verdict (run r011).
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
