@@ -1,0 +1,16 @@
+name,figure,value
+mfta,bench_lane_mrecords_per_s,65.003
+mfta,bench_mrecords_per_s,130.005
+mfta,cell_area_um2,2.63834e+06
+mfta,core_area_um2,6.41041e+06
+mfta,die_area_um2,6.52286e+06
+mfta,excepted_endpoints,352
+mfta,exceptions,15
+mfta,hold_slack_ns,0.055228
+mfta,max_delays_ns,7.692
+mfta,period_ns,7.692
+mfta,power_mw,79.9808
+mfta,setup_slack_ns,0.285113
+mfta,synth_cells,103159
+mfta,timed_endpoints,140522
+mfta,wire_length_um,8.72806e+06
