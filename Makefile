@@ -1,21 +1,40 @@
 DESIGN := mfta
 LANES ?= 3
 THREADS ?= 8
-BUILD_DIR ?= build/$(DESIGN)
 SDC_FUNC := constraints/mfta_func.sdc
 SDC_SHIFT := constraints/mfta_shift.sdc
 
 ifneq ($(wildcard design.json),)
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 else
-RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+BASE_RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+endif
+
+# REVISIONS
+# REVISION=eco builds the ECO revision in a folder of its own, from a copy of the sources with the patches
+# of eco/ applied, on top of the base revision's routed database.
+REVISION ?= base
+BASE_DIR := build/$(DESIGN)
+ifeq ($(REVISION),eco)
+BUILD_DIR ?= build/$(DESIGN)_eco
+ECO_SRC := $(BUILD_DIR)/src
+RTL_FILES ?= $(addprefix $(ECO_SRC)/,$(BASE_RTL_FILES))
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+else
+BUILD_DIR ?= $(BASE_DIR)
+RTL_FILES ?= $(BASE_RTL_FILES)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 endif
 
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn scan place cts global_route route final gds flow check-floorplan \
-    check-floorplan-final check-floorplan-fails versions FORCE
+    check-floorplan-final check-floorplan-fails versions eco-sources FORCE
 all: flow
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_SRAM_LEF := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # CONTENT SUMS
 # A stage reruns when the sha256 of its inputs and settings changes, never for a date alone.
@@ -88,10 +107,42 @@ $(BUILD_DIR)/global_route.odb: $(SUMS)/global_route
 	$(call layout_step,global_route)
 global_route: $(BUILD_DIR)/global_route.odb
 
+ifeq ($(REVISION),eco)
+# ECO
+# The patched sources, their synthesis, the changed registers' cones, and the script on the routed base.
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_APPLIED := $(ECO_SRC)/applied
+$(ECO_APPLIED): $(BASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.sh) design.json $(ECO_PATCHES)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); s = sys.argv[1] + "/"; \
+	    d["files"] = [s + f for f in d["files"]]; d["bench"]["files"] = [s + f for f in d["bench"]["files"]]; \
+	    d["model"] = s + d["model"]; d["bench"]["data"] = ["eco/signatures.txt"]; \
+	    json.dump(d, open(s + "design.json", "w"), indent=2)' $(ECO_SRC)
+	@touch $@
+$(RTL_FILES) $(ECO_SRC)/design.json: $(ECO_APPLIED)
+eco-sources: $(ECO_APPLIED)
+
+ECO_CONES := $(BUILD_DIR)/eco/cones.tcl
+$(ECO_CONES): flow/eco_cones.py eco/endpoints.txt $(NETLIST)
+	@mkdir -p $(@D)
+	python3 flow/eco_cones.py $(NETLIST) $@ --endpoints eco/endpoints.txt --lef $(KIT_CELL_LEF) $(KIT_SRAM_LEF)
+
+$(BASE_DIR)/route.odb: FORCE
+	$(MAKE) REVISION=base route
+
+export ECO_BASE := $(BASE_DIR)
+$(SUMS)/route: flow/eco.tcl $(FLOW) $(ECO_CONES) $(BASE_DIR)/route.odb FORCE
+	$(call content_sum)
+$(BUILD_DIR)/route.odb: $(SUMS)/route
+	$(call layout_step,eco)
+else
 $(SUMS)/route: flow/route.tcl $(FLOW) $(BUILD_DIR)/global_route.odb FORCE
 	$(call content_sum)
 $(BUILD_DIR)/route.odb: $(SUMS)/route
 	$(call layout_step,route)
+endif
 route: $(BUILD_DIR)/route.odb
 
 FINAL_DEF := $(BUILD_DIR)/final/$(DESIGN).def
@@ -105,9 +156,7 @@ final: $(FINAL_DEF)
 # GDS
 # KLayout merges the routed DEF with the kit's cell layouts.
 PYTHON_EXE ?= python3
-KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-KIT_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-    $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+KIT_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_CELL_LEF) $(KIT_SRAM_LEF)
 KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 KIT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 GDS := $(BUILD_DIR)/final/$(DESIGN).gds
@@ -143,7 +192,6 @@ versions:
 # Short checks of our own beside the sign-off command. Each has a twin target that runs it on a case from
 # tests/cases and passes only when the check rejects that case.
 CHECKS := $(BUILD_DIR)/checks
-KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 CHECK_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 SCAN_DB ?= $(BUILD_DIR)/final.odb
@@ -308,8 +356,11 @@ ci: ci-function flow check-flow check-flow-fails early check-floorplan check-flo
 # The whole sign-off run on the final layout, then the project's own checks.
 .PHONY: signoff picture
 signoff: flow
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
-	$(MAKE) check-flow checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) REVISION=$(REVISION) check-flow checks
+ifeq ($(REVISION),base)
+	$(MAKE) REVISION=eco signoff
+endif
 
 # LAYOUT PICTURE
 # doc/layout.png is generated here from the final GDS and committed for the README.

@@ -119,7 +119,8 @@ Address             Name                      Access  Reset       Contents
 0x0000              ``ID``                    RO      0x4D465441  block identifier
 0x0001              ``CONFIG``                RO      see below   bits 2:0 ``LANES``, 15:8 flows a lane (32),
                                                                   23:16 classes a lane (4)
-0x0002              ``CONTROL``               RW      0           bit 0 ``freeze``; bit 1 reserved, reads 0
+0x0002              ``CONTROL``               RW      0           bit 0 ``freeze``; bit 1 ``truncate`` in the ECO
+                                                                  revision, reserved and read as 0 in the base
 0x0004              ``DROP_COUNT``            RC      0           records dropped for a lane at or above ``LANES``
 0x0005              ``EVT_DROP_COUNT``        RC      0           events dropped at a full lane queue
 0x0006              ``REC_COUNT``             RC      0           records accepted at the record port
@@ -180,6 +181,16 @@ Freeze
 While ``freeze`` is set, records change no histogram count. Tracking, alarms and events go on as usual. Records whose
 histogram update falls within the crossing of the ``CONTROL`` write (about 8 ``clk`` cycles around it) may or may not
 be counted.
+
+Drift rounding (ECO revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision truncates the drift step. The ECO revision rounds it half up, so that a record's new drift is
+``sat16(drift + (error >>> kd) + r)``, where ``r`` is bit ``kd - 1`` of ``error`` when ``kd`` is not 0 and
+``truncate`` is clear, and 0 otherwise. ``truncate`` is clear after the core reset. With it set, the ECO revision gives
+the base revision's results at every port and register, which keeps them comparable with instruments in the field.
+Records whose drift update falls within the crossing of the ``CONTROL`` write may be rounded or truncated. Software can
+tell the revisions apart by writing ``truncate`` and reading it back.
 
 Alarms
 ~~~~~~
