@@ -319,6 +319,30 @@ equiv-fails: $(NETLIST)
 	    test $$status = 1 && echo "equivalence rejected the changed netlist" || \
 	    { echo "exit $$status, where a difference gives 1"; exit 1; }
 
+ifeq ($(REVISION),eco)
+# FROZEN BASE
+# The ECO keeps the base's macro placements and scan order; the new register is the one flop added to a chain.
+.PHONY: check-eco-frozen check-eco-frozen-fails
+ECO_ADDED := u_reg_core.truncate$$_DFFE_PN0P_
+BASE_CHAINS := $(BASE_DIR)/checks/scan/scan_chains.txt
+$(BASE_DIR)/checks/scan/scan_netlist.v: FORCE
+	$(MAKE) REVISION=base $@
+$(BASE_CHAINS): $(BASE_DIR)/checks/scan/scan_netlist.v
+check_eco_frozen = python3 flow/check_eco_frozen.py $(BASE_DIR)/final/$(DESIGN).def $(FINAL_DEF) $(BASE_CHAINS) $(1) \
+    --added '$(ECO_ADDED)' > $(2) 2>&1
+
+check-eco-frozen: $(CHECKS)/scan/scan_netlist.v $(BASE_CHAINS) $(FINAL_DEF)
+	@$(call check_eco_frozen,$(CHECKS)/scan/scan_chains.txt,$(CHECKS)/eco_frozen.log); \
+	    status=$$?; $(call expect,$(CHECKS)/eco_frozen.log,eco frozen check,$$status)
+
+# Two flops of chain 0 trading places.
+check-eco-frozen-fails: $(CHECKS)/scan/scan_netlist.v $(BASE_CHAINS) $(FINAL_DEF)
+	@awk '$$1 == 0 && $$2 == 0 { $$2 = 1; print; next } $$1 == 0 && $$2 == 1 { $$2 = 0 } { print }' \
+	    $(CHECKS)/scan/scan_chains.txt > $(CHECKS)/eco_chains_bad.txt
+	@$(call check_eco_frozen,$(CHECKS)/eco_chains_bad.txt,$(CHECKS)/eco_frozen_bad.log); \
+	    $(call expect_fail,$(CHECKS)/eco_frozen_bad.log,eco frozen check,chain 0: order differs from position 0)
+endif
+
 # FLOW GATE
 # The final layout holds legal macros, connected supplies, routed nets, no router violation and no negative
 # slack, except where signoff/pending lists the item.

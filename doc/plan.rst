@@ -368,3 +368,32 @@ RTL freeze
 The RTL is frozen at commit ``ee0711d``, the last change to rtl/. Later RTL changes need a reason from a report, a review
 or a failing test. The outline follows from the final layout's cell area as derived under Floorplan: a die of
 3120.48 x 2090.34 um, 6,522,864 um2.
+
+ECO revision
+------------
+
+The ECO revision rounds the drift update half up, as Drift rounding in the interface specification states, and adds
+``truncate`` as bit 1 of ``CONTROL`` to restore the base revision's truncation. The base revision stays as it is, and
+both revisions ship. The change is a patch to the RTL (eco/rtl.patch) and to the testbench (eco/bench.patch), which
+make applies to a copy of the sources under build/mfta_eco/src.
+
+In the loop, the rounding bit is bit ``kd - 1`` of the registered error, selected by ``kd`` while ``truncate`` is
+clear, and enters the 18-bit drift sum as a carry. A step that rounds from just outside the 17-bit range into it
+still saturates the sum, so the saturation logic stands. ``truncate`` is one flop in the register core, beside
+``freeze``, and reaches the three lanes' L2 stage without a pipeline register because it changes only at a
+``CONTROL`` write.
+
+The layout change is a script on the routed base database (``make REVISION=eco``):
+
+1. The patched RTL is synthesized again with the base revision's settings. Register names match the base's.
+2. eco/endpoints.txt names the registers whose next state the patch changes: the 512 drift entries and 16 bypass bits of
+   each lane, bit 1 of the read data holder, and the new flop. flow/eco_cones.py copies their fan-in cones, back to
+   the registers that feed them, out of the new netlist.
+3. flow/eco.tcl removes the fill, holds every base cell where it stands and at its size, adds the new flop on the
+   clock leaf, reset and scan enable of ``freeze`` and after it in its scan chain, disconnects the changed registers'
+   data pins and removes the logic left without loads. It then adds the copied cones, places each new cell at the
+   mean of its connections, legalizes, repairs the new nets, routes the changed nets again and puts the fill back.
+
+The macros, the clock tree and the base's scan order stay as they were. The requirement of at most 2% of the base's
+cells moved or resized (2,614 of 130,721 placed cells, fill aside) stands as a goal of the ECO's sign-off
+configuration, and our own check holds the macro placements and the scan order to the base.

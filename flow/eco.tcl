@@ -298,8 +298,8 @@ detailed_placement
 check_placement
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-check_antennas -report_file $reports/eco_antenna.rpt
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $reports/antenna_route.rpt
 foreach name $held {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
