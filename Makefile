@@ -204,6 +204,9 @@ include tools/checks.mk
 .PHONY: checks check-reset-x check-reset-x-fails check-scan check-scan-fails check-clocks check-clocks-fails \
     equiv equiv-layout equiv-fails
 checks: check-reset-x check-scan check-clocks equiv
+ifeq ($(REVISION),eco)
+checks: check-eco-frozen equiv-layout
+endif
 
 # SIMULATION MODELS
 # The kit's flop models change Q in the same time step as their clock pin, which loses bits behind a clock
@@ -374,7 +377,15 @@ early: $(BUILD_DIR)/place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
 ci: ci-function flow check-flow check-flow-fails early check-floorplan check-floorplan-final check-floorplan-fails \
-    check-reset-x check-scan check-clocks equiv-layout views check-views check-views-fails
+    check-reset-x check-scan check-clocks equiv-layout views check-views check-views-fails ci-eco
+
+# The ECO revision's bench, its layout on the routed base, the flow gate, the frozen base and scan shift.
+.PHONY: ci-eco ci-revision eco-bench
+ci-eco:
+	$(MAKE) REVISION=eco ci-revision
+ci-revision: eco-bench flow check-flow check-eco-frozen check-eco-frozen-fails check-scan
+eco-bench: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_eco_bench
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks.

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second
-reading of the plan later added cases S1 to S4. Each row gives the failing case, its severity, the fix and the bench run
+reading of the plan later added cases S1 to S4, and the ECO's change was worked through the same way before its
+layout (cases E1 to E4). Each row gives the failing case, its severity, the fix and the bench run
 or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -109,6 +110,28 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - The interface states both outcomes, depending on whether the port sampled done before the reset.
      - ``core_reset``, ``reset_min``
+   * - E1
+     - A step of -65537 rounds to -65536, which fits 17 bits, while the saturation is decided on the step before
+       rounding.
+     - medium
+     - None needed: a sum with a step of -65536 is at most -32769, so it saturates to -32768 either way. The rounding
+       enters the 18-bit sum as a carry and the saturation logic stands.
+     - ``features`` (steps that round across the 17-bit edge)
+   * - E2
+     - ``truncate`` and the rounding bit lengthen the drift update, which closes in one cycle in L2.
+     - medium
+     - The base revision kept 0.8 ns of setup slack there for the ECO.
+     - ECO layout run r014 (drift update slack)
+   * - E3
+     - A ``CONTROL`` write while records are in flight reaches the lanes a few cycles after its acknowledge.
+     - low
+     - The interface lets records within the crossing round or truncate.
+     - ``races`` (writes of ``truncate`` against records in flight)
+   * - E4
+     - The new flop must join a scan chain without ending one on a synchronizer or reordering the base's chains.
+     - medium
+     - It follows ``freeze`` in its chain, on the same clock leaf.
+     - scan shift on the ECO netlist, ``make REVISION=eco check-eco-frozen``
 
 The clock insertion risk (2.6 to 3.3 ns estimated against 3.0 ns) was noted without a failing case. A trial tree on the
 placed trial netlist measures it.

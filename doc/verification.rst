@@ -60,6 +60,31 @@ stuck high (the clock runs on, costing power only), the SRAM read enable stuck h
 cycle captures), the stage gap register without reset (shifted out during reset) and a clock-enable term of the
 issue decision stuck high (no edge registers it while the clock is off).
 
+ECO revision
+------------
+
+The ECO revision is checked by the same testbench with eco/bench.patch applied to the ECO copy. The patch gives the
+reference model the ``truncate`` bit of ``CONTROL`` (reset 0, rounding half up when clear) and reads the expected port
+signatures from eco/signatures.txt. The run list is the base's, and the checks are added to existing runs:
+
+- ``features`` writes and reads back both ``CONTROL`` bits, then sends 22 directed drift cases three times (all
+  rounding, all truncating, and ``truncate`` switched at every case) across every lane. A record is searched for
+  each case so that its error gives the wanted step and bit ``kd - 1``: halves of both signs, ``kd`` of 0, 1, 8, 16,
+  17, 24 and 31, saturation at both ends, steps at the edges of the 17-bit range and steps that round across them.
+  The drift read from ``FLOW_STATUS`` is checked against the model and against the rule of each mode, and the bench
+  fails a case that does not tell the modes apart where it should.
+- ``random`` (both seeds) sets ``truncate`` at random in every quiet section, and ``races`` writes it against records
+  of a flow in flight, where every order that the crossing allows is replayed into the model.
+- ``core_reset`` and ``reset_min`` run traffic with ``truncate`` set and read it as 0 after each core reset, and
+  ``reset_min`` reads it back unchanged after ``reg_rst_n`` alone.
+
+On the ECO RTL every run passed, with 99.6% of lines and 99.1% of branches covered (sign-off command,
+``--only design,bench,coverage``, on the sources of commit ``e1e69f7``). The default mutant draw of the same sources
+caught 30 of 30 and 17 of 20 control mutants, and its three survivors are those of the base listed above. No drawn mutant fell in the rounding logic, so eleven were forced by
+hand. Ten were caught (``features`` or ``core_reset``). The eleventh masks the rounding bit with the 17-bit fit of the
+step, which changes nothing, because a step that does not fit saturates whatever is added. The ECO testbench on the
+base RTL fails in ``features``, for example a step of 3.5 from a drift of 100 reads 103 where rounding gives 104.
+
 Known gaps
 ----------
 

@@ -10,3 +10,5 @@ r008,2026-12-25,ee0711d+,final views,3,0.000,0.000,0.064,0,0,3962578
 r009,2026-12-25,ecc74ba,final views,3,0.000,0.000,0.022,0,0,3989905
 r010,2026-12-25,597fa3a,final views,3,0.000,0.000,0.020,0,0,3989261
 r011,2026-12-25,597fa3a,sign-off (whole; drc unfinished),3,0.000,0.000,0.055,0,0,3989261
+r012,2026-12-26,300bcef,sign-off (whole; stale pending rows),3,0.000,0.000,0.055,0,0,3989261
+r013,2026-12-26,36d668a,sign-off (whole; SIGNOFF PASS),3,0.000,0.000,0.055,0,0,3989261
