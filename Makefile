@@ -133,10 +133,25 @@ $(BASE_DIR)/route.odb: FORCE
 	$(MAKE) REVISION=base route
 
 export ECO_BASE := $(BASE_DIR)
-$(SUMS)/route: flow/eco.tcl $(FLOW) $(ECO_CONES) $(BASE_DIR)/route.odb FORCE
+$(SUMS)/eco: flow/eco.tcl flow/eco_edit.tcl $(FLOW) $(ECO_CONES) $(BASE_DIR)/route.odb FORCE
+	$(call content_sum)
+$(BUILD_DIR)/eco_route.odb: $(SUMS)/eco
+	$(call layout_step,eco)
+
+# The same change on the base's synthesized netlist, for the sign-off's equivalence with the layout
+ECO_NETLIST := $(BUILD_DIR)/eco/$(DESIGN).v
+$(BASE_DIR)/synth/$(DESIGN).v: $(BASE_DIR)/route.odb
+$(SUMS)/eco_netlist: flow/eco_netlist.tcl flow/eco_edit.tcl flow/settings.tcl $(ECO_CONES) $(BASE_DIR)/synth/$(DESIGN).v FORCE
+	$(call content_sum)
+$(ECO_NETLIST): $(SUMS)/eco_netlist
+	$(call layout_step,eco_netlist)
+flow: $(ECO_NETLIST)
+
+# The misses that the extracted wires show, repaired on the new cells alone
+$(SUMS)/route: flow/eco_fix.tcl $(FLOW) $(BUILD_DIR)/eco_route.odb FORCE
 	$(call content_sum)
 $(BUILD_DIR)/route.odb: $(SUMS)/route
-	$(call layout_step,eco)
+	$(call layout_step,eco_fix)
 else
 $(SUMS)/route: flow/route.tcl $(FLOW) $(BUILD_DIR)/global_route.odb FORCE
 	$(call content_sum)

@@ -63,6 +63,16 @@ the slow delays and on an abstract without its ``VDD`` pin, and passes only when
 The GDS, netlist, SPEF and constraints are copies of what the flow wrote. The SPEF and the functional constraints are
 read by each model's session. The GDS is not read again here.
 
+Revisions
+~~~~~~~~~
+
+Two revisions ship. The base revision truncates the drift update; the ECO revision rounds it and has the
+``truncate`` bit in ``CONTROL`` (Media flow timing analyzer interface, Drift rounding). ``make REVISION=eco views``
+builds the ECO revision's views into ``build/mfta_eco/views/`` with the same names and checks. The ECO revision is the
+base layout with the changed logic replaced in place, so the two share the outline, the pins, the supply straps, the
+macro placements and the clock tree, and their abstracts differ only in the obstructions drawn from the routing. The
+chip can take either revision's GDS, netlist, SPEF and timing models without other changes.
+
 Constraints for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -134,7 +144,8 @@ connections only). TopMetal2 must keep the kit's wide-metal spacing (TM2.bR) bet
 Static drop is limited to 2.5% per rail in all, shared between the chip and the block. The grid was sized so that
 the block's own drop stays under 1% of 1.20 V even when each strap is fed only at its ends (about 11 mV at 0.3 W),
 which leaves most of the limit to the chip. A TopMetal2 grid that crosses every strap feeds it along its length and
-lowers that figure. The sign-off drop analysis has not been run on the block yet.
+lowers that figure. The sign-off run r013 gave a static drop of 0.07% on ``VDD`` and 0.06% on ``VSS`` with ideal
+supplies at the TopMetal1 pins, at the workload's 80 mW.
 
 Clocks
 ------

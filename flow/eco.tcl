@@ -22,17 +22,8 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
-# Database names escape the brackets of the flattened hierarchy.
-proc plain_name {name} {
-    return [string map {\\ ""} $name]
-}
-
-set registers [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential]} {
-        dict set registers [plain_name [$inst getName]] $inst
-    }
-}
+source flow/eco_edit.tcl
+set registers [base_registers]
 set start_count [llength [$block getInsts]]
 
 # FILL
@@ -90,107 +81,8 @@ $successor connect $new_q
 set touched [list [$scan_net getName] [$new_q getName]]
 foreach pin {CLK RESET_B SCE} { lappend touched [[[$twin findITerm $pin] getNet] getName] }
 
-# ENDPOINTS
-# The changed registers leave their old data nets, and the logic left without loads is swept.
-set old_nets {}
-foreach endpoint $eco_endpoints {
-    lassign $endpoint name pin -
-    if {![dict exists $registers $name]} { error "eco: no register $name in the base" }
-    set iterm [[dict get $registers $name] findITerm $pin]
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-        $iterm disconnect
-        lappend old_nets $net
-    }
-}
-
-proc sweep {nets} {
-    global touched
-    set removed 0
-    while {[llength $nets]} {
-        set net [lindex $nets end]
-        set nets [lrange $nets 0 end-1]
-        if {[$net getBTerms] ne ""} continue
-        set loads 0
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-        }
-        if {$loads} {
-            lappend touched [$net getName]
-            continue
-        }
-        if {$driver eq ""} {
-            odb::dbNet_destroy $net
-            continue
-        }
-        set master [$driver getMaster]
-        if {[$master isSequential] || [$master getType] ne "CORE"} {
-            lappend touched [$net getName]
-            continue
-        }
-        foreach other [$driver getITerms] {
-            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
-                if {[llength [[$other getNet] getITerms]] > 1} { set driver "" }
-            }
-        }
-        if {$driver eq ""} {
-            lappend touched [$net getName]
-            continue
-        }
-        set inputs {}
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-        }
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        incr removed
-        foreach input $inputs {
-            if {$input ni $nets} { lappend nets $input }
-        }
-    }
-    return $removed
-}
-set removed [sweep [lsort -unique $old_nets]]
-puts "eco: $removed cells of the old cones removed"
-
-# CONE CELLS
-set new_nets [dict create]
-proc eco_net {reference} {
-    global block registers new_nets
-    set kind [string index $reference 0]
-    set name [string range $reference 2 end]
-    switch -- $kind {
-        n {
-            if {![dict exists $new_nets $name]} { dict set new_nets $name [odb::dbNet_create $block $name] }
-            return [dict get $new_nets $name]
-        }
-        q {
-            set colon [string last : $name]
-            set register [string range $name 0 $colon-1]
-            if {![dict exists $registers $register]} { error "eco: cone input $register is not in the base" }
-            return [[[dict get $registers $register] findITerm [string range $name $colon+1 end]] getNet]
-        }
-        default { error "eco: cone input $reference is not handled" }
-    }
-}
-
-set new_cells {}
-foreach cell $eco_cells {
-    lassign $cell name master pins
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    foreach {pin reference} $pins {
-        set net [eco_net $reference]
-        [$inst findITerm $pin] connect $net
-        if {[string index $reference 0] eq "q"} { lappend touched [$net getName] }
-    }
-    lappend new_cells $inst
-}
-foreach endpoint $eco_endpoints {
-    lassign $endpoint name pin reference
-    [[dict get $registers $name] findITerm $pin] connect [eco_net $reference]
-}
-puts "eco: [llength $new_cells] cone cells added"
+# ENDPOINTS AND CONES
+set new_cells [apply_cones]
 set touched [lsort -unique $touched]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setDoNotTouch 1 }
@@ -308,4 +200,9 @@ foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 puts "eco: base cells $start_count, now [llength [$block getInsts]] with fill"
-write_db $build_dir/route.odb
+set channel [open $build_dir/eco/held.txt w]
+foreach name $held {
+    if {[$block findInst $name] ne "NULL"} { puts $channel $name }
+}
+close $channel
+write_db $build_dir/eco_route.odb

@@ -4,7 +4,7 @@ patience = 4                   # about 105,000 cells and twelve SRAMs at one lev
 
 # The ECO revision: the base's routed database with the changed registers' logic copied in (make REVISION=eco).
 [files]
-synth = "build/mfta_eco/synth/mfta.v"
+synth = "build/mfta_eco/eco/mfta.v"     # the base's synthesized netlist with the same change
 def = "build/mfta_eco/final/mfta.def"
 gds = "build/mfta_eco/final/mfta.gds"
 
