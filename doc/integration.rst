@@ -70,8 +70,12 @@ Two revisions ship. The base revision truncates the drift update; the ECO revisi
 ``truncate`` bit in ``CONTROL`` (Media flow timing analyzer interface, Drift rounding). ``make REVISION=eco views``
 builds the ECO revision's views into ``build/mfta_eco/views/`` with the same names and checks. The ECO revision is the
 base layout with the changed logic replaced in place, so the two share the outline, the pins, the supply straps, the
-macro placements and the clock tree, and their abstracts differ only in the obstructions drawn from the routing. The
-chip can take either revision's GDS, netlist, SPEF and timing models without other changes.
+macro placements and the clock tree. Their abstracts differ only in the antenna areas of some pins, whose wires the
+ECO's routing moved. The chip can take either revision's GDS, netlist, SPEF and timing models without other changes.
+The ECO revision's models give a ``clk`` tree delay of 2.352 ns (slow), 1.562 ns (typical) and 1.113 ns (fast), and
+its fast clock-to-output is 0.41 to 0.45 times the slow one (``make REVISION=eco views`` at commit ``a3c9bac``). The
+base's are 2.332, 1.532 and 1.087 ns. The tree's cells are the base's, and of its nets only the leaf of the new flop was routed
+again. The 20 to 26 ps between the revisions were not traced further.
 
 Constraints for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~

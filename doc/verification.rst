@@ -78,9 +78,9 @@ signatures from eco/signatures.txt. The run list is the base's, and the checks a
 - ``core_reset`` and ``reset_min`` run traffic with ``truncate`` set and read it as 0 after each core reset, and
   ``reset_min`` reads it back unchanged after ``reg_rst_n`` alone.
 
-On the ECO RTL every run passed, with 99.6% of lines and 99.1% of branches covered (sign-off command,
-``--only design,bench,coverage``, on the sources of commit ``e1e69f7``). The default mutant draw of the same sources
-caught 30 of 30 and 17 of 20 control mutants, and its three survivors are those of the base listed above. No drawn mutant fell in the rounding logic, so eleven were forced by
+On the ECO RTL every run passed, with 99.6% of lines and 99.1% of branches covered, and the default mutant draw
+caught 30 of 30 and 17 of 20 control mutants (whole sign-off run r015). The three survivors are those of the base
+listed above. No drawn mutant fell in the rounding logic, so eleven were forced by
 hand. Ten were caught (``features`` or ``core_reset``). The eleventh masks the rounding bit with the 17-bit fit of the
 step, which changes nothing, because a step that does not fit saturates whatever is added. The ECO testbench on the
 base RTL fails in ``features``, for example a step of 3.5 from a drift of 100 reads 103 where rounding gives 104.
