@@ -417,6 +417,20 @@ endif
 picture: $(GDS)
 	klayout -zz -r flow/picture.py -rd gds=$(GDS) -rd png=doc/layout.png
 
+# HAND-OFF
+# Both revisions' views and the run records in build/handoff, with the sha256 of every file.
+.PHONY: handoff
+HANDOFF := build/handoff
+handoff:
+	$(MAKE) REVISION=base views
+	$(MAKE) REVISION=eco views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
+	cp $(BASE_DIR)/views/* $(HANDOFF)/base
+	cp build/$(DESIGN)_eco/views/* $(HANDOFF)/eco
+	cp -r runs $(HANDOFF)/runs
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off: $$(ls $(HANDOFF)/base | wc -l) views a revision in $(HANDOFF)"
+
 # HAND-OFF VIEWS
 # $(VIEWS) holds what chip integration takes from the final layout: GDS, abstract, a timing model for
 # each corner, netlist, parasitics and the constraints of both modes (doc/integration.rst).

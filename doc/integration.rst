@@ -68,7 +68,8 @@ Revisions
 
 Two revisions ship. The base revision truncates the drift update; the ECO revision rounds it and has the
 ``truncate`` bit in ``CONTROL`` (Media flow timing analyzer interface, Drift rounding). ``make REVISION=eco views``
-builds the ECO revision's views into ``build/mfta_eco/views/`` with the same names and checks. The ECO revision is the
+builds the ECO revision's views into ``build/mfta_eco/views/`` with the same names and checks. ``make handoff`` builds
+both and collects them with the run records in ``build/handoff/``, beside a list of their sha256 sums. The ECO revision is the
 base layout with the changed logic replaced in place, so the two share the outline, the pins, the supply straps, the
 macro placements and the clock tree. Their abstracts differ only in the antenna areas of some pins, whose wires the
 ECO's routing moved. The chip can take either revision's GDS, netlist, SPEF and timing models without other changes.
