@@ -76,10 +76,10 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - A per-flow ``first`` bit set by reset and enable; that record loads the phase and has no wander or drift sample.
      - ``features`` (re-enable with old state)
    * - R11
-     - The later rounding term read ``error[kd-1]`` at kd = 0, which is X in simulation and any bit in synthesis.
+     - The planned rounding term read ``error[kd-1]`` at kd = 0, which is X in simulation and any bit in synthesis.
      - medium
-     - The rounding term is gated by ``kd != 0``. It belongs to the later revision.
-     - the later revision's bench cases at kd = 0
+     - The ECO revision gates the rounding term by ``kd != 0``.
+     - ``features`` in the ECO revision's bench (cases at kd = 0)
    * - R12
      - The plan's count of the loop write cycle was off by one.
      - low

@@ -288,14 +288,16 @@ bound no port.
 At the chip, ``clk`` and ``reg_clk`` are asynchronous and no path of the chip's may be timed between them through the
 block. The host must follow the handshake of the Media flow timing analyzer interface, Register port.
 
-Not yet signed off
-------------------
+Sign-off state and open points
+------------------------------
 
-The block is not signed off. The state of every check is in the README (mfta: media flow timing analyzer, Targets and
-results). For integration the open points are:
+Both revisions are signed off: the whole sign-off runs r013 (base) and r015 (ECO) ended in SIGNOFF PASS, with the
+project's own checks passing after them. The state of every target is in the README (mfta: media flow timing
+analyzer, Targets and results). For integration the open points are:
 
-- The static IR drop analysis, DRC and LVS of the block have not been run.
-- These views are of the base revision. The views of the ECO revision are not built yet.
+- The kit's extra DRC rules and its density rules were not run on the block, as at a release of this size. Density
+  is the chip's to check after its own fill.
+- The static drop was analysed with ideal supplies at the block's TopMetal1 pins; the chip's grid adds its own share.
 - The timing models cover the functional mode only, and one extraction at nominal interconnect stands for all
   corners.
 - The models have not been compared with flat timing of the block inside a chip.

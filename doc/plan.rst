@@ -198,11 +198,11 @@ initialisation     0                             0                              
 drift and the latency sample is ``measured``.
 
 Truncation pulls the mean drift down by about (2^(kd-kp-1) - 0.5) / gap units, so useful gains keep ``kd`` within about
-six to eight of ``kp``. The rounding of a later revision removes this pull.
+six to eight of ``kp``. The rounding of the ECO revision removes this pull.
 
 The recursion closes over L1 and L2, two cycles of 7.692 ns. The gap and the measured offset depend on no loop result,
 so they are computed upstream. L2 keeps at least 0.8 ns of setup slack at the slow corner in this revision, for the
-rounding that a later revision adds to the drift update.
+rounding that the ECO revision adds to the drift update.
 
 Histograms
 ----------

@@ -93,6 +93,9 @@ Known gaps
 - That ``rec_ready`` does not depend on ``rec_valid`` in the same cycle cannot be seen at the ports.
 - The ``features`` run assumes at least three lanes.
 - Any intended change of port behaviour needs ``tb/update_signatures.sh`` to be run again.
+- The ECO revision's bench is a patch of the base's, so a change of the base bench must be carried into
+  eco/bench.patch, and eco/signatures.txt made again with the patched script.
+- No stuck-at fault simulation was run on either revision. Scan is tested by shifting through the chains only.
 
 Project checks
 --------------
@@ -102,4 +105,5 @@ shift through all 16 chains on the final netlist (``make check-scan``), unknown 
 states on the RTL and netlists (``make check-reset-x``), clock insertion and skew at every corner and mode
 (``make check-clocks``), equivalence of the final netlist with the RTL (``make equiv-layout``), the floorplan and
 scan targets (``make check-floorplan``), the final layout's macros, supplies, wires and slack (``make check-flow``),
-and the hand-off views (``make check-views``).
+the hand-off views (``make check-views``), and for the ECO revision the macro placements and scan order against
+the base (``make REVISION=eco check-eco-frozen``, rejecting two flops of a chain that trade places).
