@@ -498,17 +498,18 @@ check-views: $(VIEW_FILES) flow/check_views.tcl
 	    status=$$?; $(call expect,$(VIEW_WORK)/check.log,views check,$$status)
 
 # A fast model that carries the slow corner's delays, as one written with both corners loaded would, and
-# an abstract without its VDD pin.
+# an abstract without its VDD pin and antenna figures.
 check-views-fails: $(VIEW_FILES) flow/check_views.tcl
 	@rm -rf $(VIEW_WORK)/bad && mkdir -p $(VIEW_WORK)/bad
 	@cp $(VIEWS)/$(DESIGN).v $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_WORK)/bad
 	@sed -e 's/slow_1p08V_125C/fast_1p32V_m40C/' -e 's/nom_voltage : 1.08/nom_voltage : 1.32/' \
 	    -e 's/nom_temperature : 125.0/nom_temperature : -40.0/' $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib \
 	    > $(VIEW_WORK)/bad/$(DESIGN)_fast_1p32V_m40C.lib
-	@sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(VIEWS)/$(DESIGN).lef > $(VIEW_WORK)/bad/$(DESIGN).lef
+	@sed -e '/^  PIN VDD$$/,/^  END VDD$$/d' -e '/^    ANTENNA/d' $(VIEWS)/$(DESIGN).lef > $(VIEW_WORK)/bad/$(DESIGN).lef
 	@! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEW_WORK)/bad/$(DESIGN).lef || { echo "the case changed nothing in the abstract"; exit 1; }
 	@$(call check_layout,flow/check_views.tcl,VIEW_DIR=$(VIEW_WORK)/bad VIEW_CORNERS="$(VIEW_CORNERS)",$(VIEW_WORK)/bad/check.log); \
 	    grep -e '^FAIL' -e '^VIEWS CHECK' $(VIEW_WORK)/bad/check.log | cut -c 1-160 | head -n 8; \
 	    grep -q '^VIEWS CHECK FAIL' $(VIEW_WORK)/bad/check.log && grep -q 'no supply pin VDD' $(VIEW_WORK)/bad/check.log && \
-	    grep -q 'not below' $(VIEW_WORK)/bad/check.log || { echo "the views check did not reject the case"; exit 1; }
+	    grep -q 'not below' $(VIEW_WORK)/bad/check.log && grep -q 'without antenna' $(VIEW_WORK)/bad/check.log || \
+	    { echo "the views check did not reject the case"; exit 1; }
 	@echo "views check rejected the case"

@@ -52,13 +52,15 @@ timing corner.
 
 The view check reads the abstract with the kit's technology LEF and each model with ``read_liberty``. It checks that
 the abstract and every model have exactly the netlist's ports, that the supply pins lie on TopMetal1 alone, that
-Metal1 to TopMetal1 are obstructed and TopMetal2 is not, and that every port has an arc, except ``scan_en`` and
+Metal1 to TopMetal1 are obstructed and TopMetal2 is not, that every connected input pin has an antenna gate area and
+every connected output pin a diffusion area, and that every port has an arc, except ``scan_en`` and
 ``scan_mode`` (constant in the functional mode) and the ports that the netlist leaves unconnected, which are
 ``rec_data[7:1]`` (unused flags, Media flow timing analyzer interface, Record interface). It also checks each model's
 nominal voltage and temperature against its corner, and that at the fast corner every output's clock-to-output and
 each clock's tree delay are below the slow corner's, with the typical clock-to-output between them. The fast outputs
 came out at 0.42 to 0.47 times the slow ones. ``make check-views-fails`` runs the check on a fast model that carries
-the slow delays and on an abstract without its ``VDD`` pin, and passes only when both are rejected.
+the slow delays and on an abstract without its ``VDD`` pin and antenna figures, and passes only when all three faults
+are reported.
 
 The GDS, netlist, SPEF and constraints are copies of what the flow wrote. The SPEF and the functional constraints are
 read by each model's session. The GDS is not read again here.

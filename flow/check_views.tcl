@@ -44,6 +44,7 @@ if {$master eq "NULL"} {
     set height [$master getHeight]
     if {[$master getType] ne "BLOCK"} { fail "$design.lef: class [$master getType], not BLOCK" }
     set edges [dict create north 0 south 0 east 0 west 0]
+    set no_antenna {}
     set lef_ports {}
     foreach term [$master getMTerms] {
         set name [$term getName]
@@ -70,6 +71,21 @@ if {$master eq "NULL"} {
         }
         set layers [lsort -unique $layers]
         if {!$boxes} { fail "$design.lef: pin $name has no shape" }
+
+        # Antenna figures, without which the chip's router takes the pin as free of gates and drivers
+        if {$type eq "SIGNAL" && $name ni $unconnected} {
+            set gate 0.0
+            if {[$term hasDefaultAntennaModel]} {
+                foreach {area -} [join [[$term getDefaultAntennaModel] getGateArea]] { set gate [expr {$gate + $area}] }
+            }
+            set diffusion 0.0
+            foreach {area -} [join [$term getDiffArea]] { set diffusion [expr {$diffusion + $area}] }
+            if {[$term getIoType] eq "INPUT" && $gate <= 0} {
+                lappend no_antenna $name
+            } elseif {[$term getIoType] eq "OUTPUT" && $diffusion <= 0} {
+                lappend no_antenna $name
+            }
+        }
         if {$type eq "SIGNAL"} {
             lappend lef_ports $name
         } elseif {$type in {POWER GROUND}} {
@@ -81,6 +97,9 @@ if {$master eq "NULL"} {
     }
     foreach supply {VDD VSS} {
         if {[$master findMTerm $supply] eq "NULL"} { fail "$design.lef: no supply pin $supply" }
+    }
+    if {[llength $no_antenna]} {
+        fail "$design.lef: [llength $no_antenna] signal pins without antenna gate or diffusion area, such as [lrange $no_antenna 0 4]"
     }
     set missing [lmap port [dict keys $ports] { if {$port in $lef_ports} continue; set port }]
     set extra [lmap port $lef_ports { if {[dict exists $ports $port]} continue; set port }]

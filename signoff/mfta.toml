@@ -1,6 +1,6 @@
 include = "signoff/mfta.limits.toml"
 design = "design.json"
-patience = 4                   # about 105,000 cells and twelve SRAMs at one level
+patience = 4                   # about 105,000 cells and nine SRAMs at one level
 
 [files]
 synth = "build/mfta/synth/mfta.v"

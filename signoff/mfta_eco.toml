@@ -1,6 +1,6 @@
 include = "signoff/mfta.limits.toml"
 design = "build/mfta_eco/src/design.json"
-patience = 4                   # about 105,000 cells and twelve SRAMs at one level
+patience = 4                   # about 105,000 cells and nine SRAMs at one level
 
 # The ECO revision: the base's routed database with the changed registers' logic copied in (make REVISION=eco).
 [files]
