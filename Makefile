@@ -448,6 +448,11 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(V
 
 views: check-views
 
+# The models' clock tree paths, minimum periods and port figures that the integration notes give
+.PHONY: model-figures
+model-figures: $(VIEW_FILES)
+	python3 flow/model_figures.py $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+
 # The view sessions are short and run on fewer threads than the flow.
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_%.lib check-views check-views-fails: private THREADS = $(VIEW_THREADS)
 

@@ -7,8 +7,8 @@ pair, ``VDD`` and ``VSS`` at 1.20 V. Signals use Metal1 to Metal5, the block's g
 left to the chip. The function and the ports are given in the Media flow timing analyzer specification and the Media
 flow timing analyzer interface. These notes cover what the chip needs to place, power, clock and time the block.
 
-Figures in these notes come from ``make views`` on the final layout built at ``ecb7e66`` with the timing repair's
-capacitance margin at 35%.
+Figures in these notes come from ``make views`` and ``make model-figures`` on the final layout that the flow builds at
+commit ``b795fd5``, whose layout scripts are those of the signed-off layout, unless a figure names another run.
 
 Views
 -----
@@ -58,7 +58,7 @@ every connected output pin a diffusion area, and that every port has an arc, exc
 ``rec_data[7:1]`` (unused flags, Media flow timing analyzer interface, Record interface). It also checks each model's
 nominal voltage and temperature against its corner, and that at the fast corner every output's clock-to-output and
 each clock's tree delay are below the slow corner's, with the typical clock-to-output between them. The fast outputs
-came out at 0.42 to 0.47 times the slow ones. ``make check-views-fails`` runs the check on a fast model that carries
+came out at 0.41 to 0.44 times the slow ones. ``make check-views-fails`` runs the check on a fast model that carries
 the slow delays and on an abstract without its ``VDD`` pin and antenna figures, and passes only when all three faults
 are reported.
 
@@ -76,9 +76,13 @@ base layout with the changed logic replaced in place, so the two share the outli
 macro placements and the clock tree. Their abstracts differ only in the antenna areas of some pins, whose wires the
 ECO's routing moved. The chip can take either revision's GDS, netlist, SPEF and timing models without other changes.
 The ECO revision's models give a ``clk`` tree delay of 2.352 ns (slow), 1.562 ns (typical) and 1.113 ns (fast), and
-its fast clock-to-output is 0.41 to 0.45 times the slow one (``make REVISION=eco views`` at commit ``a3c9bac``). The
-base's are 2.332, 1.532 and 1.087 ns. The tree's cells are the base's, and of its nets only the leaf of the new flop was routed
-again. The 20 to 26 ps between the revisions were not traced further.
+its fast clock-to-output is 0.41 to 0.45 times the slow one (``make REVISION=eco views`` at commit ``b795fd5``). The
+base's are 2.327, 1.529 and 1.079 ns. The tree's cells are the base's, but the router moved 56 of its 7,584 nets by a few microns
+while routing the ECO's nets. We followed the clock path to the latest register (``write_data_q[13]`` of lane 1's
+first histogram engine) in a slow-corner timing report of each final layout at commit ``b795fd5``. It arrives 23 ps
+later in the ECO revision. Of that, 16 ps come from the trunk net ``clknet_2_0__f_clk``, which rose from 0.255 to
+0.273 pF in extraction, being 5 um longer and having 27 fF more coupling to the new routes beside it. The other 7 ps
+come from the next two stages, whose nets gained 7 fF.
 
 Constraints for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,23 +174,24 @@ paths at zero input slew.
 Corner   ``clk`` mean at registers   ``clk`` tree, min / max   ``reg_clk`` mean at          ``reg_clk`` tree,
                                                                registers                    min / max
 =======  ==========================  ========================  ===========================  ======================
-slow     2.186 ns                    1.930 / 2.332 ns          0.702 ns                     0.660 / 0.766 ns
-typical  1.430 ns                    1.248 / 1.532 ns          0.468 ns                     0.436 / 0.519 ns
-fast     0.987 ns                    0.857 / 1.087 ns          0.327 ns                     0.304 / 0.368 ns
+slow     2.184 ns                    1.916 / 2.327 ns          0.709 ns                     0.644 / 0.784 ns
+typical  1.429 ns                    1.239 / 1.529 ns          0.472 ns                     0.426 / 0.533 ns
+fast     0.986 ns                    0.856 / 1.079 ns          0.330 ns                     0.298 / 0.379 ns
 =======  ==========================  ========================  ===========================  ======================
 
-The constraints' driver on ``clk`` (sg13g2_buf_4) adds about 0.08 ns to the slow mean (2.267 ns from the same session
-with the driver left in). The SRAM clock pins are not counted in the mean. They lead the flops by about 0.23 ns at the
-slow corner on purpose, to give the SRAM read more time. The models' minimum period of ``clk`` is 7.569 ns at the slow
-corner against the 7.692 ns period.
+On the layout built at ``ecb7e66``, the constraints' driver on ``clk`` (sg13g2_buf_4) added about 0.08 ns to the slow
+mean. The SRAM clock pins are not counted in the mean. They lead the flops by 0.24 ns at the slow corner on purpose,
+to give the SRAM read more time (the flow's final clock report). The slow model's minimum period of ``clk`` is
+7.444 ns against the 7.692 ns period.
 
 Port budgets
 ------------
 
 Budgets are external delays at the pins, counted from the mean clock arrival at our registers (Media flow timing
 analyzer interface, Ports). Inputs are driven by sg13g2_buf_4 and outputs loaded with 20 fF in our sign-off. The model
-columns give the block's side, from the clock edge at the block's pin, at zero clock slew and 20 fF: the worst setup or
-latest clock-to-output at the slow corner, and the worst hold or earliest clock-to-output at the fast corner.
+columns give the block's side, from the clock edge at the block's pin: the worst setup or latest clock-to-output at the
+slow corner, and the worst hold or earliest clock-to-output at the fast corner. Setup and hold are read at zero clock
+and data transition, clock-to-output at zero clock transition and 20 fF (``make model-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -202,44 +207,44 @@ latest clock-to-output at the slow corner, and the worst hold or earliest clock-
      - ``clk``
      - 2.9 ns
      -
-     - setup 0.335 ns
-     - hold 0.738 ns
+     - setup 0.889 ns
+     - hold 0.721 ns
    * - ``rec_ready``
      - ``clk``
      -
      - 2.9 ns
-     - 3.567 ns
-     - 1.476 ns
+     - 3.687 ns
+     - 1.514 ns
    * - ``evt_valid``, ``evt_data``
      - ``clk``
      -
      - 3.8 ns
-     - 4.045 ns
-     - 1.341 ns
+     - 4.230 ns
+     - 1.307 ns
    * - ``evt_ready``
      - ``clk``
      - 3.8 ns
      -
-     - setup -0.215 ns
-     - hold 0.677 ns
+     - setup 0.313 ns
+     - hold 0.522 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 8 ns
      -
-     - setup 1.157 ns
-     - hold 0.205 ns
+     - setup 1.194 ns
+     - hold 0.212 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      -
      - 9 ns
-     - 2.859 ns
-     - 0.621 ns
+     - 3.163 ns
+     - 0.622 ns
    * - ``scan_in``, ``scan_out``
      - either
      - 30% of the period
      - 30% of the period
-     - setup 1.608 ns, output 3.634 ns
-     - hold 0.853 ns, output 0.776 ns
+     - setup 1.313 ns, output 3.624 ns
+     - hold 0.849 ns, output 1.039 ns
 
 Minimum delays are 0 at every port. Chains 14 and 15 and their scan ports belong to ``reg_clk``, the other chains to
 ``clk``.
