@@ -39,6 +39,79 @@ set_clock_uncertainty -hold $hold_uncertainty $sram_clock_pins
 # pair that sign-off read at 309 fF against 300, so the margins are applied once more.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 detailed_placement
+
+# SPARE GATES
+# Each lane's cluster starts at the centre of its loop's cells and is legalized into the free sites around
+# it after the repairs, with every other cell held, so that placement, tree and repairs stay as they were.
+# Placed any earlier, the clusters changed the repairs' results and cost up to 0.24 ns of setup slack. The
+# inputs are tied low in groups, and dont_touch keeps later repairs from resizing or removing the gates.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+set loop_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^gen_lane\[(\d+)\]\.u_lane\.u_loop\.} [string map {\\ ""} [$inst getName]] -> lane]} {
+        dict lappend loop_cells $lane [$inst getLocation]
+    }
+}
+if {![dict size $loop_cells]} { error "no loop cells found for the spare gates" }
+dict for {lane locations} $loop_cells {
+    set x 0
+    set y 0
+    foreach location $locations {
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+    }
+    set origin_x [expr {$x / [llength $locations]}]
+    set origin_y [expr {$y / [llength $locations]}]
+
+    set spares {}
+    foreach {master_name number} $spare_cells {
+        set master [$db findMaster $master_name]
+        for {set index 0} {$index < $number} {incr index} {
+            lappend spares [odb::dbInst_create $block $master spare_lane${lane}_[llength $spares]]
+        }
+    }
+    set inputs {}
+    foreach inst $spares {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+    }
+    set ties {}
+    for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_fanout} {
+        set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_lane${lane}_tie_[llength $ties]]
+        set net [odb::dbNet_create $block spare_lane${lane}_low_[llength $ties]]
+        [$tie findITerm L_LO] connect $net
+        foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] { $iterm connect $net }
+        $net setDoNotTouch 1
+        lappend ties $tie
+    }
+
+    set index 0
+    foreach inst [concat $spares $ties] {
+        set column [expr {$index % $spare_columns}]
+        set row [expr {$index / $spare_columns}]
+        $inst setLocation [expr {$origin_x + round($column * 6 * $site_width * $dbu)}] \
+            [expr {$origin_y + round($row * $row_height * $dbu)}]
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+        incr index
+    }
+    puts [format "spares: lane %d, %d gates and %d tie cells at (%.1f, %.1f) um" $lane [llength $spares] \
+        [llength $ties] [expr {double($origin_x) / $dbu}] [expr {double($origin_y) / $dbu}]]
+}
+global_connect
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
 global_route -end_incremental
 check_placement
 

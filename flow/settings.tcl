@@ -104,6 +104,16 @@ proc hold_drift_reserve {held} {
     set_clock_uncertainty -setup $uncertainty [drift_registers]
 }
 
+# SPARE GATES
+# One cluster a lane beside its loop, added at global routing for later metal-only changes
+set spare_cells {
+    sg13g2_inv_1 8 sg13g2_buf_2 6 sg13g2_nand2_1 8 sg13g2_nor2_1 8 sg13g2_and2_1 4 sg13g2_or2_1 4
+    sg13g2_xor2_1 4 sg13g2_mux2_1 4 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 6                 ;# below the kit's fanout limit of 8
+set spare_columns 8                    ;# cells a row of the cluster before legalization
+
 # ROUTING
 set signal_layers Metal1-Metal5
 set clock_layers Metal3-Metal5         ;# clock nets above the leaves, off the resistive lower layers
