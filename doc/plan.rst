@@ -344,6 +344,15 @@ The final layout of run r010 holds 2.638 mm2 of cells at 62.2%, counted by our o
 Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the channels of row 0 and
 of the pair of rows 1 and 2. Macros sit on the manufacturing grid in R0 or MX only.
 
+Each lane has a cluster of spare gates beside its loop for later metal-only changes: 8 inverters, 6 buffers,
+8 NAND2, 8 NOR2, 4 AND2, 4 OR2, 4 XOR2, 4 MUX2, 2 AOI21 and 2 OAI21, with their inputs tied low by 16 tie cells in
+groups of up to six, and dont_touch so that no repair resizes or removes them. The clusters start at the centre of
+each loop's cells and are legalized into the free sites around it after the repairs at global routing, while every
+other cell is held. Placed with the rest after global placement, they changed the repairs' results and took the
+flow's final setup slack from +0.248 to +0.060 ns (run r016). Added at global routing, the final report reads
++0.257 ns setup and +0.025 ns hold, against +0.248 and +0.020 ns without them, and each cluster covers about
+60 x 70 um.
+
 The grid has Metal1 rails, Metal5 horizontal straps that also cross the SRAM supply
 pins on Metal4, TopMetal1 vertical straps and block supply pins on TopMetal1. TopMetal2 carries nothing of ours. Static
 IR drop stays within 2.5% on each rail. Signals route on Metal1 to Metal5.

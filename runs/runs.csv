@@ -14,3 +14,4 @@ r012,2026-12-26,300bcef,sign-off (whole; stale pending rows),3,0.000,0.000,0.055
 r013,2026-12-26,36d668a,sign-off (whole; SIGNOFF PASS),3,0.000,0.000,0.055,0,0,3989261
 r014,2026-12-26,1ae05ad,ECO sign-off (stopped; setup miss),3,-0.007,-0.007,0.055,0,n/a,n/a
 r015,2026-12-26,8c2e07b,ECO sign-off (whole; SIGNOFF PASS),3,0.000,0.000,0.053,0,0,4026621
+r016,2026-12-26,9065e20,final views (spare gates),3,0.000,0.000,0.025,0,0,3990970
