@@ -111,7 +111,14 @@ dict for {lane locations} $loop_cells {
 global_connect
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
+global_route -end_incremental
 
+# The incremental route of the tie nets detours some nets round the congestion, so their loads are repaired
+# once more. One such net read 300.6 fF in sign-off against its limit of 300 without this pass.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+detailed_placement
 global_route -end_incremental
 check_placement
 
