@@ -148,7 +148,7 @@ $(ECO_NETLIST): $(SUMS)/eco_netlist
 flow: $(ECO_NETLIST)
 
 # The misses that the extracted wires show, repaired on the new cells alone
-$(SUMS)/route: flow/eco_fix.tcl $(FLOW) $(BUILD_DIR)/eco_route.odb FORCE
+$(SUMS)/route: flow/eco_fix.tcl flow/spef_scale.py $(FLOW) $(BUILD_DIR)/eco_route.odb FORCE
 	$(call content_sum)
 $(BUILD_DIR)/route.odb: $(SUMS)/route
 	$(call layout_step,eco_fix)

@@ -18,7 +18,14 @@ set reports $build_dir/reports
 # show are repaired on the new cells and buffers alone: every base cell stays held where it is and at its size.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/eco/extracted.spef
-read_spef $build_dir/eco/extracted.spef
+
+# The extraction rules are nominal, and sign-off times setup with their capacitance times 1.12 and hold with it
+# times 0.88. New loads on long base nets lose most to that: read nominally, a register read path passed by
+# 0.48 ns that sign-off failed by 0.03 ns. Each corner here reads its capacitance as sign-off does.
+foreach {name scale} {slow 1.12 fast 0.88} {
+    exec python3 flow/spef_scale.py $build_dir/eco/extracted.spef $build_dir/eco/extracted_$name.spef $scale
+    read_spef -corner $name $build_dir/eco/extracted_$name.spef
+}
 report_drift_slack $reports/eco_fix_before.rpt
 
 remove_fillers
@@ -40,6 +47,31 @@ set drift_reserve 0.15
 hold_drift_reserve 1
 repair_timing -setup -setup_margin $setup_margin
 hold_drift_reserve 0
+
+# BASE CELLS ON FAILING PATHS
+# New loads and rerouted wires slow some base paths past their slack, and the new cells alone can't win it
+# back: a register read path of nothing but base cells failed sign-off by 22 ps. The combinational base
+# cells of the paths still under the margin are freed to be resized and legalized, which the bound on
+# changed base cells allows. Buffers are neither removed nor pins swapped, so the base logic stays as it is.
+set freed {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {![llength $cell]} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isSequential] || $inst in $freed} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+        }
+        if {$clock} continue
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus PLACED
+        lappend freed $inst
+    }
+}
+puts "eco fix: [llength $freed] base cells freed on paths under the setup margin"
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.0
 detailed_placement
 check_placement
