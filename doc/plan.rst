@@ -402,13 +402,18 @@ The layout change is a script on the routed base database (``make REVISION=eco``
    clock leaf, reset and scan enable of ``freeze`` and after it in its scan chain, disconnects the changed registers'
    data pins and removes the logic left without loads. It then adds the copied cones, places each new cell at the
    mean of its connections, legalizes, repairs the new nets, routes the changed nets again and puts the fill back.
-4. flow/eco_fix.tcl extracts the routed wires and repairs the misses that they show, again on the new cells and
-   buffers alone, then routes the nets that the repair changed. The repair of step 3 works on placement estimates,
-   and one new net that legalization had stretched to 307 fF made the first sign-off run miss by 7 ps (run r014).
+4. flow/eco_fix.tcl extracts the routed wires and repairs the misses that they show, then routes the nets that the
+   repair changed. The repair of step 3 works on placement estimates, and one new net that legalization had
+   stretched to 307 fF made the first sign-off run miss by 7 ps (run r014). Each corner reads the extraction with
+   its capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast one). The repair works on
+   the new cells and buffers first. The combinational base cells of the paths that then stay under the setup margin
+   are freed to be resized and legalized, within the bound on changed base cells below. On the layout with the
+   spare gates, new loads on a register output and rerouted base nets had slowed a register read path of base cells
+   alone past its slack (run r017).
 5. flow/eco_netlist.tcl makes the same change on the base's synthesized netlist. The sign-off's equivalence
    compares the ECO layout with this netlist, whose unchanged logic has the structure of the base layout's. Against
    the resynthesized netlist, one bit of a rate converter's multiplier stayed undecided.
 
 The macros, the clock tree and the base's scan order stay as they were. The requirement of at most 2% of the base's
-cells moved or resized (2,614 of 130,721 placed cells, fill aside) stands as a goal of the ECO's sign-off
-configuration, and our own check holds the macro placements and the scan order to the base.
+cells moved or resized (2,632 of the 131,624 placed cells of the layout with spare gates, fill aside) stands as a goal
+of the ECO's sign-off configuration, and our own check holds the macro placements and the scan order to the base.
