@@ -121,7 +121,7 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - ``truncate`` and the rounding bit lengthen the drift update, which closes in one cycle in L2.
      - medium
      - The base revision kept 0.8 ns of setup slack there for the ECO.
-     - ECO sign-off runs r014 (7 ps short) and r015 (+0.162 ns)
+     - ECO sign-off runs r014 (7 ps short), r015 (+0.162 ns) and r019 (+0.173 ns, base with spare gates)
    * - E3
      - A ``CONTROL`` write while records are in flight reaches the lanes a few cycles after its acknowledge.
      - low

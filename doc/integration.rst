@@ -155,7 +155,7 @@ connections only). TopMetal2 must keep the kit's wide-metal spacing (TM2.bR) bet
 Static drop is limited to 2.5% per rail in all, shared between the chip and the block. The grid was sized so that
 the block's own drop stays under 1% of 1.20 V even when each strap is fed only at its ends (about 11 mV at 0.3 W),
 which leaves most of the limit to the chip. A TopMetal2 grid that crosses every strap feeds it along its length and
-lowers that figure. The sign-off run r013 gave a static drop of 0.07% on ``VDD`` and 0.06% on ``VSS`` with ideal
+lowers that figure. The sign-off run r018 gave a static drop of 0.07% on ``VDD`` and 0.06% on ``VSS`` with ideal
 supplies at the TopMetal1 pins, at the workload's 80 mW.
 
 Clocks
@@ -298,7 +298,7 @@ block. The host must follow the handshake of the Media flow timing analyzer inte
 Sign-off state and open points
 ------------------------------
 
-Both revisions are signed off: the whole sign-off runs r013 (base) and r015 (ECO) ended in SIGNOFF PASS, with the
+Both revisions are signed off: the release sign-off runs r018 (base) and r019 (ECO) ended in SIGNOFF PASS, with the
 project's own checks passing after them. The state of every target is in the README (mfta: media flow timing
 analyzer, Targets and results). For integration the open points are:
 
@@ -308,3 +308,5 @@ analyzer, Targets and results). For integration the open points are:
 - The timing models cover the functional mode only, and one extraction at nominal interconnect stands for all
   corners.
 - The models have not been compared with flat timing of the block inside a chip.
+- Each lane has a cluster of spare gates beside its loop for metal-only changes (Media flow timing analyzer
+  specification, Floorplan). Their inputs are tied low and their outputs are open.

@@ -79,7 +79,7 @@ signatures from eco/signatures.txt. The run list is the base's, and the checks a
   ``reset_min`` reads it back unchanged after ``reg_rst_n`` alone.
 
 On the ECO RTL every run passed, with 99.6% of lines and 99.1% of branches covered, and the default mutant draw
-caught 30 of 30 and 17 of 20 control mutants (whole sign-off run r015). The three survivors are those of the base
+caught 30 of 30 and 17 of 20 control mutants (whole sign-off runs r015 and r019). The three survivors are those of the base
 listed above. No drawn mutant fell in the rounding logic, so eleven were forced by
 hand. Ten were caught (``features`` or ``core_reset``). The eleventh masks the rounding bit with the 17-bit fit of the
 step, which changes nothing, because a step that does not fit saturates whatever is added. The ECO testbench on the

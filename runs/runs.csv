@@ -15,3 +15,6 @@ r013,2026-12-26,36d668a,sign-off (whole; SIGNOFF PASS),3,0.000,0.000,0.055,0,0,3
 r014,2026-12-26,1ae05ad,ECO sign-off (stopped; setup miss),3,-0.007,-0.007,0.055,0,n/a,n/a
 r015,2026-12-26,8c2e07b,ECO sign-off (whole; SIGNOFF PASS),3,0.000,0.000,0.053,0,0,4026621
 r016,2026-12-26,9065e20,final views (spare gates),3,0.000,0.000,0.025,0,0,3990970
+r017,2026-12-26,91d051c,ECO slack check (fixed),3,0.000,0.000,0.058,0,n/a,n/a
+r018,2026-12-26,749778e,sign-off (release; SIGNOFF PASS),3,0.000,0.000,0.057,0,0,3991327
+r019,2026-12-26,749778e,ECO sign-off (release; SIGNOFF PASS),3,0.000,0.000,0.058,0,0,4027855
