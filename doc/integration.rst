@@ -8,7 +8,7 @@ left to the chip. The function and the ports are given in the Media flow timing 
 flow timing analyzer interface. These notes cover what the chip needs to place, power, clock and time the block.
 
 Figures in these notes come from ``make views`` and ``make model-figures`` on the final layout that the flow builds at
-commit ``9065e20``, unless a figure names another run.
+commit ``84176f1``, which is the layout of sign-off run r018, unless a figure names another run.
 
 Views
 -----
@@ -75,9 +75,9 @@ both and collects them with the run records in ``build/handoff/``, beside a list
 base layout with the changed logic replaced in place, so the two share the outline, the pins, the supply straps, the
 macro placements and the clock tree. Their abstracts differ only in the antenna areas of some pins, whose wires the
 ECO's routing moved. The chip can take either revision's GDS, netlist, SPEF and timing models without other changes.
-The ECO revision's models give a ``clk`` tree delay of 2.370 ns (slow), 1.556 ns (typical) and 1.105 ns (fast), and
-its fast clock-to-output is 0.41 to 0.45 times the slow one (``make REVISION=eco views`` at commit ``9065e20``). The
-base's are 2.360, 1.549 and 1.083 ns. The tree's cells are the base's, but the router moves some of its nets by a few
+The ECO revision's models give a ``clk`` tree delay of 2.366 ns (slow), 1.574 ns (typical) and 1.121 ns (fast), and
+its fast clock-to-output is 0.41 to 0.45 times the slow one (``make REVISION=eco views`` at commit ``84176f1``). The
+base's are 2.353, 1.545 and 1.097 ns. The tree's cells are the base's, but the router moves some of its nets by a few
 microns while it routes the ECO's nets. We traced this on the layouts of commit ``b795fd5``, before the spare gates,
 where the ECO revision's latest register (``write_data_q[13]`` of lane 1's first histogram engine) was clocked 23 ps
 later than the base's in a slow-corner timing report. Of that, 16 ps came from the trunk net ``clknet_2_0__f_clk``,
@@ -174,15 +174,15 @@ paths at zero input slew.
 Corner   ``clk`` mean at registers   ``clk`` tree, min / max   ``reg_clk`` mean at          ``reg_clk`` tree,
                                                                registers                    min / max
 =======  ==========================  ========================  ===========================  ======================
-slow     2.204 ns                    1.947 / 2.360 ns          0.704 ns                     0.641 / 0.767 ns
-typical  1.442 ns                    1.260 / 1.549 ns          0.469 ns                     0.424 / 0.520 ns
-fast     0.996 ns                    0.865 / 1.083 ns          0.328 ns                     0.297 / 0.369 ns
+slow     2.194 ns                    1.937 / 2.353 ns          0.705 ns                     0.641 / 0.764 ns
+typical  1.435 ns                    1.253 / 1.545 ns          0.470 ns                     0.424 / 0.518 ns
+fast     0.991 ns                    0.862 / 1.097 ns          0.328 ns                     0.296 / 0.367 ns
 =======  ==========================  ========================  ===========================  ======================
 
 On the layout built at ``ecb7e66``, the constraints' driver on ``clk`` (sg13g2_buf_4) added about 0.08 ns to the slow
 mean. The SRAM clock pins are not counted in the mean. They lead the flops by 0.24 ns at the slow corner on purpose,
 to give the SRAM read more time (the flow's final clock report). The slow model's minimum period of ``clk`` is
-7.435 ns against the 7.692 ns period.
+7.433 ns against the 7.692 ns period.
 
 Port budgets
 ------------
@@ -207,44 +207,44 @@ and data transition, clock-to-output at zero clock transition and 20 fF (``make 
      - ``clk``
      - 2.9 ns
      -
-     - setup 0.766 ns
-     - hold 0.751 ns
+     - setup 0.724 ns
+     - hold 0.749 ns
    * - ``rec_ready``
      - ``clk``
      -
      - 2.9 ns
-     - 3.600 ns
-     - 1.489 ns
+     - 3.650 ns
+     - 1.504 ns
    * - ``evt_valid``, ``evt_data``
      - ``clk``
      -
      - 3.8 ns
-     - 4.168 ns
-     - 1.320 ns
+     - 4.112 ns
+     - 1.313 ns
    * - ``evt_ready``
      - ``clk``
      - 3.8 ns
      -
-     - setup 0.297 ns
-     - hold 0.533 ns
+     - setup 0.296 ns
+     - hold 0.528 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 8 ns
      -
-     - setup 1.198 ns
-     - hold 0.205 ns
+     - setup 1.144 ns
+     - hold 0.209 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      -
      - 9 ns
-     - 3.139 ns
-     - 0.621 ns
+     - 3.083 ns
+     - 0.620 ns
    * - ``scan_in``, ``scan_out``
      - either
      - 30% of the period
      - 30% of the period
-     - setup 1.406 ns, output 3.652 ns
-     - hold 0.861 ns, output 1.016 ns
+     - setup 1.343 ns, output 3.635 ns
+     - hold 0.854 ns, output 1.025 ns
 
 Minimum delays are 0 at every port. Chains 14 and 15 and their scan ports belong to ``reg_clk``, the other chains to
 ``clk``.
