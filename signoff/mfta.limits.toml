@@ -82,3 +82,10 @@ min = 119.0
 [[goal]]
 figure = "bench_lane_mrecords_per_s"  # one lane saturated
 min = 65.0
+
+# OUTLINE
+# Fixed at RTL freeze: 62% utilization at 3:2, die 3120.48 x 2090.34 um
+[[goal]]
+figure = "die_area_um2"
+min = 6522000.0
+max = 6523000.0
