@@ -1,0 +1,101 @@
+# HAND-OFF
+# Both revisions' views and the run records in build/handoff, with the sha256 of every file.
+.PHONY: handoff
+HANDOFF := build/handoff
+handoff:
+	$(MAKE) REVISION=base views
+	$(MAKE) REVISION=eco views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
+	cp $(BASE_DIR)/views/* $(HANDOFF)/base
+	cp build/$(DESIGN)_eco/views/* $(HANDOFF)/eco
+	cp -r runs $(HANDOFF)/runs
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off: $$(ls $(HANDOFF)/base | wc -l) views a revision in $(HANDOFF)"
+
+# HAND-OFF VIEWS
+# $(VIEWS) holds what chip integration takes from the final layout: GDS, abstract, a timing model for
+# each corner, netlist, parasitics and the constraints of both modes (doc/integration.rst).
+.PHONY: views check-views check-views-fails
+VIEWS := $(BUILD_DIR)/views
+VIEW_WORK := $(BUILD_DIR)/views_build
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_THREADS ?= 4
+FINAL_DB := $(BUILD_DIR)/final.odb
+FINAL_SPEF := $(BUILD_DIR)/final/$(DESIGN).spef
+# The flow's one extraction, at nominal interconnect, serves every corner.
+VIEW_SPEF := $(VIEWS)/$(DESIGN)_nominal.spef
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
+    $(VIEWS)/$(DESIGN).v $(VIEW_SPEF) $(VIEWS)/$(notdir $(SDC_FUNC)) $(VIEWS)/$(notdir $(SDC_SHIFT))
+
+views: check-views
+
+# The models' clock tree paths, minimum periods and port figures that the integration notes give
+.PHONY: model-figures
+model-figures: $(VIEW_FILES)
+	python3 flow/model_figures.py $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+
+# The view sessions are short and run on fewer threads than the flow.
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_%.lib check-views check-views-fails: private THREADS = $(VIEW_THREADS)
+
+$(VIEWS)/$(DESIGN).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/final/$(DESIGN).v $@
+
+$(VIEW_SPEF): $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(FINAL_SPEF) $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: flow/views.tcl flow/settings.tcl $(FINAL_DEF)
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	@$(call check_layout,$<,VIEW=abstract VIEW_DIR=$(@D) VIEW_DB=$(FINAL_DB),$(BUILD_DIR)/logs/views_abstract.log) || \
+	    { tail -n 20 $(BUILD_DIR)/logs/views_abstract.log; exit 1; }
+	@echo "wrote $@"
+
+# The models are written from a copy of the functional constraints without set_driving_cell, so that the
+# driver of clk cannot enter every arc of a model. The chip drives the block with its own cells. The filter
+# deletes each line that begins with the command, and the copy is refused if the command is still in it.
+MODEL_SDC := $(VIEW_WORK)/$(DESIGN)_func_model.sdc
+$(MODEL_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@.new
+	@! grep -n set_driving_cell $@.new || { echo "set_driving_cell is still in the copy"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl flow/settings.tcl $(MODEL_SDC) $(FINAL_DEF)
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	@$(call check_layout,$<,SDC_FILE=$(MODEL_SDC) VIEW=$* VIEW_DIR=$(@D) VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(FINAL_SPEF),$(BUILD_DIR)/logs/views_$*.log) || \
+	    { tail -n 20 $(BUILD_DIR)/logs/views_$*.log; exit 1; }
+	@grep 'mean arrival' $(BUILD_DIR)/logs/views_$*.log
+	@echo "wrote $@"
+
+# Each view read in a fresh session: the abstract's pins, supplies and obstructions, and each model's
+# ports, arcs and nominal conditions, with the fast corner's outputs ahead of the slow one's.
+check-views: $(VIEW_FILES) flow/check_views.tcl
+	@mkdir -p $(VIEW_WORK)
+	@$(call check_layout,flow/check_views.tcl,VIEW_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)",$(VIEW_WORK)/check.log); \
+	    status=$$?; $(call expect,$(VIEW_WORK)/check.log,views check,$$status)
+
+# A fast model that carries the slow corner's delays, as one written with both corners loaded would, and
+# an abstract without its VDD pin and antenna figures.
+check-views-fails: $(VIEW_FILES) flow/check_views.tcl
+	@rm -rf $(VIEW_WORK)/bad && mkdir -p $(VIEW_WORK)/bad
+	@cp $(VIEWS)/$(DESIGN).v $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_WORK)/bad
+	@sed -e 's/slow_1p08V_125C/fast_1p32V_m40C/' -e 's/nom_voltage : 1.08/nom_voltage : 1.32/' \
+	    -e 's/nom_temperature : 125.0/nom_temperature : -40.0/' $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib \
+	    > $(VIEW_WORK)/bad/$(DESIGN)_fast_1p32V_m40C.lib
+	@sed -e '/^  PIN VDD$$/,/^  END VDD$$/d' -e '/^    ANTENNA/d' $(VIEWS)/$(DESIGN).lef > $(VIEW_WORK)/bad/$(DESIGN).lef
+	@! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEW_WORK)/bad/$(DESIGN).lef || { echo "the case changed nothing in the abstract"; exit 1; }
+	@$(call check_layout,flow/check_views.tcl,VIEW_DIR=$(VIEW_WORK)/bad VIEW_CORNERS="$(VIEW_CORNERS)",$(VIEW_WORK)/bad/check.log); \
+	    grep -e '^FAIL' -e '^VIEWS CHECK' $(VIEW_WORK)/bad/check.log | cut -c 1-160 | head -n 8; \
+	    grep -q '^VIEWS CHECK FAIL' $(VIEW_WORK)/bad/check.log && grep -q 'no supply pin VDD' $(VIEW_WORK)/bad/check.log && \
+	    grep -q 'not below' $(VIEW_WORK)/bad/check.log && grep -q 'without antenna' $(VIEW_WORK)/bad/check.log || \
+	    { echo "the views check did not reject the case"; exit 1; }
+	@echo "views check rejected the case"
