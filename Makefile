@@ -413,9 +413,24 @@ ifeq ($(REVISION),base)
 endif
 
 # LAYOUT PICTURE
-# doc/layout.png is generated here from the final GDS and committed for the README.
-picture: $(GDS)
-	klayout -zz -r flow/picture.py -rd gds=$(GDS) -rd png=doc/layout.png
+# The picture of the final layout is generated here from the DEF and committed for the README.
+.PHONY: picture-fails
+PICTURE := doc/layout$(if $(filter eco,$(REVISION)),_eco).png
+draw_picture = $(PYTHON_EXE) flow/picture.py $(1) $(2) --lef $(KIT_CELL_LEF) $(KIT_SRAM_LEF) \
+    --title "$(DESIGN) $(REVISION) revision, final layout" $(3)
+picture: $(FINAL_DEF)
+	$(call draw_picture,$<,$(PICTURE),--lanes $(LANES))
+
+# The picture must refuse a layout with a lane missing, an instance of no known unit or no NETS section.
+refuse_picture = if $(1) | $(call draw_picture,/dev/stdin,build/picture/refused.png,$(2)) \
+    > build/picture/refused.log 2>&1; then echo "picture drew $(3)"; exit 1; fi; \
+    grep -q '$(4)' build/picture/refused.log || { echo "picture failed on $(3) for another reason"; \
+    cat build/picture/refused.log; exit 1; }; echo "picture refused $(3)"
+picture-fails: $(FINAL_DEF)
+	@mkdir -p build/picture
+	@$(call refuse_picture,cat $<,--lanes $$(($(LANES) + 1)),a lane without cells,units without cells)
+	@$(call refuse_picture,sed 's/u_event_gen\./u_event_gun./' $<,--lanes $(LANES),an unknown name,belongs to no unit)
+	@$(call refuse_picture,sed '/^NETS /d' $<,--lanes $(LANES),a DEF without NETS,lacks nets)
 
 # HAND-OFF, RECORDS AND HISTORY
 include flow/handoff.mk
