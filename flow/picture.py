@@ -28,7 +28,7 @@ KINDS = [
 ]
 ENGINES = ["wander", "drift", "latency"]
 LANE_KINDS = ["issue", "pipeline", "rate", "loop", "bin"] + ENGINES + ["spare"]
-SHARED_KINDS = ["intake", "events", "register"]
+COMMON_KINDS = ["intake", "events", "register"]
 TAGGED_KINDS = ["issue", "rate", "loop", "bin"]
 
 LANE_NAME = re.compile(r"gen_lane\[(\d+)\]\.u_lane\.(.*)")
@@ -40,7 +40,7 @@ LANE_UNITS = [
     (re.compile(r"u_loop\."), "loop"),
     (re.compile(r"u_bin\."), "bin"),
 ]
-SHARED_UNITS = [
+COMMON_UNITS = [
     (re.compile(r"u_intake\."), "intake"),
     (re.compile(r"u_event_gen\."), "events"),
     (re.compile(r"u_(reg_port|reg_core|reg_reset|clk_reset)\."), "register"),
@@ -227,7 +227,7 @@ def unit_of(name):
     match = SPARE_NAME.match(name)
     if match:
         return "spare", int(match.group(1))
-    for pattern, kind in SHARED_UNITS:
+    for pattern, kind in COMMON_UNITS:
         if pattern.match(name):
             return kind, None
     if GENERATED_NAME.match(name):
@@ -378,7 +378,7 @@ def main():
 
     # Units by name
     keys = [(kind, lane) for lane in range(args.lanes) for kind in LANE_KINDS]
-    keys += [(kind, None) for kind in SHARED_KINDS]
+    keys += [(kind, None) for kind in COMMON_KINDS]
     known = set(keys)
     labels = {}
     cells = []
