@@ -6,15 +6,15 @@ handoff:
 	$(MAKE) REVISION=base views
 	$(MAKE) REVISION=eco views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/eco
-	cp $(BASE_DIR)/views/* $(HANDOFF)/base
-	cp build/$(DESIGN)_eco/views/* $(HANDOFF)/eco
+	cp $(addprefix $(BASE_DIR)/views/,$(notdir $(VIEW_FILES))) $(HANDOFF)/base
+	cp $(addprefix build/$(DESIGN)_eco/views/,$(notdir $(VIEW_FILES))) $(HANDOFF)/eco
 	cp -r runs $(HANDOFF)/runs
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off: $$(ls $(HANDOFF)/base | wc -l) views a revision in $(HANDOFF)"
 
 # HAND-OFF VIEWS
-# $(VIEWS) holds what chip integration takes from the final layout: GDS, abstract, a timing model for
-# each corner, netlist, parasitics and the constraints of both modes (doc/integration.rst).
+# $(VIEWS) holds what chip integration takes from the final layout: GDS, abstract, netlist, and for each corner
+# the parasitics and a timing model, with the constraints of both modes (doc/integration.rst).
 .PHONY: views check-views check-views-fails
 VIEWS := $(BUILD_DIR)/views
 VIEW_WORK := $(BUILD_DIR)/views_build
@@ -22,10 +22,9 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_THREADS ?= 4
 FINAL_DB := $(BUILD_DIR)/final.odb
 FINAL_SPEF := $(BUILD_DIR)/final/$(DESIGN).spef
-# The flow's one extraction, at nominal interconnect, serves every corner.
-VIEW_SPEF := $(VIEWS)/$(DESIGN)_nominal.spef
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
-    $(VIEWS)/$(DESIGN).v $(VIEW_SPEF) $(VIEWS)/$(notdir $(SDC_FUNC)) $(VIEWS)/$(notdir $(SDC_SHIFT))
+    $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) $(VIEWS)/$(notdir $(SDC_FUNC)) $(VIEWS)/$(notdir $(SDC_SHIFT))
 
 views: check-views
 
@@ -45,9 +44,15 @@ $(VIEWS)/$(DESIGN).v: $(FINAL_DEF)
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/final/$(DESIGN).v $@
 
-$(VIEW_SPEF): $(FINAL_DEF)
+# PARASITICS BY CORNER
+# The flow extracts once, with nominal rules. Sign-off times the slow corner with that capacitance times 1.12
+# and the fast corner with it times 0.88, as the ECO repair does, and the typical corner as extracted.
+SPEF_SCALE_slow_1p08V_125C := 1.12
+SPEF_SCALE_typ_1p20V_25C := 1
+SPEF_SCALE_fast_1p32V_m40C := 0.88
+$(VIEWS)/$(DESIGN)_%.spef: flow/spef_scale.py $(FINAL_DEF)
 	@mkdir -p $(@D)
-	cp $(FINAL_SPEF) $@
+	$(if $(filter 1,$(SPEF_SCALE_$*)),cp $(FINAL_SPEF) $@,python3 flow/spef_scale.py $(FINAL_SPEF) $@ $(SPEF_SCALE_$*))
 
 $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
@@ -69,9 +74,10 @@ $(MODEL_SDC): $(SDC_FUNC)
 	@! grep -n set_driving_cell $@.new || { echo "set_driving_cell is still in the copy"; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-$(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl flow/settings.tcl $(MODEL_SDC) $(FINAL_DEF)
+# Each corner's model is timed on that corner's parasitics.
+$(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl flow/settings.tcl $(MODEL_SDC) $(VIEWS)/$(DESIGN)_%.spef $(FINAL_DEF)
 	@mkdir -p $(@D) $(BUILD_DIR)/logs
-	@$(call check_layout,$<,SDC_FILE=$(MODEL_SDC) VIEW=$* VIEW_DIR=$(@D) VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(FINAL_SPEF),$(BUILD_DIR)/logs/views_$*.log) || \
+	@$(call check_layout,$<,SDC_FILE=$(MODEL_SDC) VIEW=$* VIEW_DIR=$(@D) VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef,$(BUILD_DIR)/logs/views_$*.log) || \
 	    { tail -n 20 $(BUILD_DIR)/logs/views_$*.log; exit 1; }
 	@grep 'mean arrival' $(BUILD_DIR)/logs/views_$*.log
 	@echo "wrote $@"
