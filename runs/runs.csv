@@ -1,20 +1,21 @@
-run,date,commit,stage,lanes,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
-r001,2026-12-25,bc9b2d5+,trial clock tree,4,0.000,0.000,-0.730,n/a,n/a,5339655
+run,date,commit,stage,lanes,setup_slack_ns,tns_ns,hold_slack_ns,overflow,drc,area_um2
+r001,2026-12-25,bc9b2d5+,trial clock tree,4,0.180,0.000,-0.730,n/a,n/a,5339655
 r002,2026-12-25,bc9b2d5+,synthesis,3,n/a,n/a,n/a,n/a,n/a,3577464
 r003,2026-12-25,bc9b2d5+,synthesis,2,n/a,n/a,n/a,n/a,n/a,2392746
-r004,2026-12-25,7a0f6f3,trial clock tree,4,0.000,0.000,-0.660,n/a,n/a,5340702
-r005,2026-12-25,ee0711d,synthesis,3,n/a,n/a,n/a,n/a,n/a,3307892
-r006,2026-12-25,ee0711d+,placement,3,0.000,0.000,-0.646,n/a,n/a,3790119
-r007,2026-12-25,ee0711d+,clock tree,3,0.000,0.000,0.050,n/a,n/a,3943677
-r008,2026-12-25,ee0711d+,final views,3,0.000,0.000,0.064,0,0,3962578
-r009,2026-12-25,ecc74ba,final views,3,0.000,0.000,0.022,0,0,3989905
-r010,2026-12-25,597fa3a,final views,3,0.000,0.000,0.020,0,0,3989261
-r011,2026-12-25,597fa3a,sign-off (whole; drc unfinished),3,0.000,0.000,0.055,0,0,3989261
-r012,2026-12-26,300bcef,sign-off (whole; stale pending rows),3,0.000,0.000,0.055,0,0,3989261
-r013,2026-12-26,36d668a,sign-off (whole; SIGNOFF PASS),3,0.000,0.000,0.055,0,0,3989261
+r004,2026-12-25,7a0f6f3,trial clock tree,4,0.161,0.000,-0.660,n/a,n/a,5340702
+r005,2026-12-25,ee0711d,synthesis,3,-2.92,n/a,n/a,n/a,n/a,3307892
+r006,2026-12-25,ee0711d+,placement,3,0.359,0.000,-0.646,n/a,n/a,3790119
+r007,2026-12-25,ee0711d+,clock tree,3,0.30,0.000,0.050,n/a,n/a,3943677
+r008,2026-12-25,ee0711d+,final views,3,0.282,0.000,0.064,0,0,3962578
+r009,2026-12-25,ecc74ba,final views,3,0.172,0.000,0.022,0,0,3989905
+r010,2026-12-25,597fa3a,final views,3,0.248,0.000,0.020,0,0,3989261
+r011,2026-12-25,597fa3a,sign-off (whole; drc unfinished),3,0.285,0.000,0.055,0,0,3989261
+r012,2026-12-26,300bcef,sign-off (whole; stale pending rows),3,0.285,0.000,0.055,0,0,3989261
+r013,2026-12-26,36d668a,sign-off (whole; SIGNOFF PASS),3,0.285,0.000,0.055,0,0,3989261
 r014,2026-12-26,1ae05ad,ECO sign-off (stopped; setup miss),3,-0.007,-0.007,0.055,0,n/a,n/a
-r015,2026-12-26,8c2e07b,ECO sign-off (whole; SIGNOFF PASS),3,0.000,0.000,0.053,0,0,4026621
-r016,2026-12-26,9065e20,final views (spare gates),3,0.000,0.000,0.025,0,0,3990970
-r017,2026-12-26,91d051c,ECO slack check (fixed),3,0.000,0.000,0.058,0,n/a,n/a
-r018,2026-12-26,749778e,sign-off (release; SIGNOFF PASS),3,0.000,0.000,0.057,0,0,3991327
-r019,2026-12-26,749778e,ECO sign-off (release; SIGNOFF PASS),3,0.000,0.000,0.058,0,0,4027855
+r015,2026-12-26,8c2e07b,ECO sign-off (whole; SIGNOFF PASS),3,0.162,0.000,0.053,0,0,4026621
+r016,2026-12-26,9065e20,final views (spare gates),3,0.257,0.000,0.025,0,0,3990970
+r017,2026-12-26,91d051c,ECO slack check (fixed),3,0.173,0.000,0.058,0,n/a,n/a
+r018,2026-12-26,749778e,sign-off (release; SIGNOFF PASS),3,0.298,0.000,0.057,0,0,3991327
+r019,2026-12-26,749778e,ECO sign-off (release; SIGNOFF PASS),3,0.173,0.000,0.058,0,0,4027855
+r020,2026-12-26,33c5ac1,loop slack (layouts of r018 and r019; no new layout),3,0.259,n/a,n/a,n/a,n/a,n/a
