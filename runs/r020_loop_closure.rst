@@ -66,9 +66,11 @@ ideal timing above reads +1.970 ns. Neither knows the scan flops' setup or the t
   layout's timer reads 0.04 to 0.17 ns less again.
 
 The sign-off's own table reads every loop group 0.22 to 0.30 ns higher than the layout's timer does on the same
-extraction, though the block's worst path (an SRAM read) differs by 0.031 ns (+0.298 against +0.267). We have not
-found the cause. On the path below the layout's timer has a launch clock of 2.550 ns, a capture clock of 2.271 ns
-with 0.179 ns of reconvergence pessimism taken back, and 6.20 ns of logic in 35 cells.
+extraction, though the block's worst path (an SRAM read) differs by 0.031 ns (+0.298 against +0.267). On the path
+below the layout's timer has a launch clock of 2.550 ns, a capture clock of 2.271 ns with 0.179 ns of reconvergence
+pessimism taken back, and 6.20 ns of logic in 35 cells, for +0.404 ns. OpenROAD's timer, given the final DEF, our
+constraints and the sign-off's extraction, reads the same path at +0.404 ns and the SRAM read at +0.269 ns, so the
+gap does not come from the layout's timer. We have not found its cause.
 
 The worst loop path of the base at the slow corner, and the worst drift update, from r018's timing table::
 
@@ -181,7 +183,7 @@ Not measured or not checked
 - Only the slow corner, in functional mode, was read. Hold on the loop was not read.
 - The synthesis stage uses the synthesized netlist before the scan swap, with ideal clocks and no wires, so it
   holds neither the scan flops' setup nor any wire.
-- The gap between the layout's timer and the sign-off's timing on one extraction was not diagnosed. It is 0.22
-  to 0.33 ns on the loop paths of both revisions, and on the ECO's drift update of lane 2 the layout's timer reads
-  a miss of 0.134 ns where the sign-off reads +0.173 ns.
+- The gap between our timing and the sign-off's on one extraction was not diagnosed. It is 0.22 to 0.33 ns on
+  the loop paths of both revisions, and on the ECO's drift update of lane 2 the layout's timer reads a miss of
+  0.134 ns where the sign-off reads +0.173 ns. OpenROAD's timer was run on the base's worst loop path alone.
 - The ECO column is that of the layout r019 signed off, which is being replaced.
