@@ -15,18 +15,20 @@ handoff:
 # HAND-OFF VIEWS
 # $(VIEWS) holds what chip integration takes from the final layout: GDS, abstract, netlist, and for each corner
 # the parasitics and a timing model, with the constraints of both modes (doc/integration.rst).
-.PHONY: views check-views check-views-fails
+.PHONY: views check-views check-views-fails check-handoff-sdc check-handoff-sdc-fails
 VIEWS := $(BUILD_DIR)/views
 VIEW_WORK := $(BUILD_DIR)/views_build
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift
 VIEW_THREADS ?= 4
 FINAL_DB := $(BUILD_DIR)/final.odb
 FINAL_SPEF := $(BUILD_DIR)/final/$(DESIGN).spef
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
-    $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) $(VIEWS)/$(notdir $(SDC_FUNC)) $(VIEWS)/$(notdir $(SDC_SHIFT))
+    $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) $(VIEW_SDCS)
 
-views: check-views
+views: check-views check-handoff-sdc
 
 # The models' clock tree paths, minimum periods and port figures that the integration notes give
 .PHONY: model-figures
@@ -34,7 +36,8 @@ model-figures: $(VIEW_FILES)
 	python3 flow/model_figures.py $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 
 # The view sessions are short and run on fewer threads than the flow.
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_%.lib check-views check-views-fails: private THREADS = $(VIEW_THREADS)
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_%.lib $(VIEW_WORK)/sdc/%.pins check-views check-views-fails \
+    check-handoff-sdc check-handoff-sdc-fails: private THREADS = $(VIEW_THREADS)
 
 $(VIEWS)/$(DESIGN).gds: $(GDS)
 	@mkdir -p $(@D)
@@ -53,10 +56,6 @@ SPEF_SCALE_fast_1p32V_m40C := 0.88
 $(VIEWS)/$(DESIGN)_%.spef: flow/spef_scale.py $(FINAL_DEF)
 	@mkdir -p $(@D)
 	$(if $(filter 1,$(SPEF_SCALE_$*)),cp $(FINAL_SPEF) $@,python3 flow/spef_scale.py $(FINAL_SPEF) $@ $(SPEF_SCALE_$*))
-
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(VIEWS)/$(DESIGN).lef: flow/views.tcl flow/settings.tcl $(FINAL_DEF)
 	@mkdir -p $(@D) $(BUILD_DIR)/logs
@@ -81,6 +80,55 @@ $(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl flow/settings.tcl $(MODEL_SDC) $(VIEWS)
 	    { tail -n 20 $(BUILD_DIR)/logs/views_$*.log; exit 1; }
 	@grep 'mean arrival' $(BUILD_DIR)/logs/views_$*.log
 	@echo "wrote $@"
+
+# HAND-OFF CONSTRAINTS
+# The project's constraints of each mode are read as the flow reads them, after the slow and fast parasitics
+# with both corners loaded, which gives the reference registers of the sign-off helper and the slack of every
+# port. The hand-off file names those registers and sources nothing.
+SDC_WORK := $(VIEW_WORK)/sdc
+$(SDC_WORK)/%.pins $(SDC_WORK)/%.flow.tsv: constraints/$(DESIGN)_%.sdc flow/sdc_slacks.tcl flow/settings.tcl $(FINAL_DEF) \
+    $(VIEW_SPEFS)
+	@mkdir -p $(@D)
+	@$(call check_layout,flow/sdc_slacks.tcl,VIEW_DIR=$(VIEWS) VIEW_DB=$(FINAL_DB) SLACK_READING=flow SLACK_SDC=$< \
+	    SLACK_TABLE=$(SDC_WORK)/$*.flow.tsv SLACK_PINS=$(SDC_WORK)/$*.pins,$(SDC_WORK)/$*.flow.log) || \
+	    { grep -e '^FAIL' -e '^Error' $(SDC_WORK)/$*.flow.log; tail -n 5 $(SDC_WORK)/$*.flow.log; exit 1; }
+	@grep '^handoff sdc' $(SDC_WORK)/$*.flow.log
+
+.SECONDARY: $(VIEW_MODES:%=$(SDC_WORK)/%.pins)
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc flow/handoff_sdc.py $(SDC_WORK)/%.pins
+	@mkdir -p $(@D)
+	python3 flow/handoff_sdc.py $< $(SDC_WORK)/$*.pins $@ --layout $(FINAL_DB)
+
+# $(call read_alone,SDC,NAME,MODE): the stand-alone reading of SDC on the hand-off's netlist and parasitics,
+# compared with the mode's slacks under the project's constraints, in $(SDC_WORK)/NAME.log
+read_alone = $(call check_layout,flow/sdc_slacks.tcl,VIEW_DIR=$(VIEWS) SLACK_READING=standalone SLACK_SDC=$(1) \
+    SLACK_TABLE=$(SDC_WORK)/$(2).tsv SLACK_REFERENCE=$(SDC_WORK)/$(3).flow.tsv,$(SDC_WORK)/$(2).log)
+
+# Each hand-off file read in a fresh session without the helper: every port's worst setup and hold slack
+# at the slow and fast corners must be within 1 ps of that under the project's constraints.
+check-handoff-sdc: $(VIEW_SDCS) $(VIEW_MODES:%=$(SDC_WORK)/%.flow.tsv) $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) flow/sdc_slacks.tcl
+	@for mode in $(VIEW_MODES); do \
+	    $(call read_alone,$(VIEWS)/$(DESIGN)_$$mode.sdc,$$mode.alone,$$mode); \
+	    status=$$?; $(call expect,$(SDC_WORK)/$$mode.alone.log,handoff sdc check,$$status); \
+	done
+
+# The functional constraints copied as they are, which source the helper, and the hand-off file with the
+# register port's reference moved to the acknowledge register.
+check-handoff-sdc-fails: $(SDC_FUNC) $(VIEWS)/$(DESIGN)_func.sdc $(SDC_WORK)/func.flow.tsv $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) \
+    flow/sdc_slacks.tcl tests/cases/handoff_sdc_other_register.sed
+	@rm -rf $(SDC_WORK)/bad && mkdir -p $(SDC_WORK)/bad
+	@cp $(SDC_FUNC) $(SDC_WORK)/bad/copied.sdc
+	@sed -f tests/cases/handoff_sdc_other_register.sed $(VIEWS)/$(DESIGN)_func.sdc > $(SDC_WORK)/bad/other_register.sdc
+	@! cmp -s $(VIEWS)/$(DESIGN)_func.sdc $(SDC_WORK)/bad/other_register.sdc || { echo "the case changed nothing in the file"; exit 1; }
+	@echo "constraints copied as they are:"; \
+	    $(call read_alone,$(SDC_WORK)/bad/copied.sdc,bad/copied,func); \
+	    grep '^FAIL' $(SDC_WORK)/bad/copied.log | cut -c 1-200; \
+	    $(call expect_fail,$(SDC_WORK)/bad/copied.log,handoff sdc check,does not read alone: .*the constraints source)
+	@echo "another reference register:"; \
+	    $(call read_alone,$(SDC_WORK)/bad/other_register.sdc,bad/other_register,func); \
+	    grep '^FAIL' $(SDC_WORK)/bad/other_register.log | cut -c 1-200; \
+	    $(call expect_fail,$(SDC_WORK)/bad/other_register.log,handoff sdc check,ports differ in setup slack)
+	@echo "hand-off constraints check rejected both cases"
 
 # Each view read in a fresh session: the abstract's pins, supplies and obstructions, and each model's
 # ports, arcs and nominal conditions, with the fast corner's outputs ahead of the slow one's.
