@@ -208,12 +208,45 @@ foreach corner $corners {
         [expr {[dict exists $clock_tree $corner] ? [dict get $clock_tree $corner] : "none"}] $untimed]
 }
 
+# PARASITICS BY CORNER
+# Each corner's SPEF carries the typical one's capacitance times that corner's factor, as sign-off scales
+# it. The totals of the first nets are compared.
+proc net_totals {file count} {
+    set totals {}
+    set channel [open $file]
+    while {[llength $totals] < $count && [gets $channel line] >= 0} {
+        if {[string match {\*D_NET *} $line]} { lappend totals [lindex $line 2] }
+    }
+    close $channel
+    return $totals
+}
+
+set scales $::env(VIEW_SPEF_SCALES)
+set typical [lsearch -inline $corners typ*]
+set typical_file $view_dir/${design}_$typical.spef
+if {$typical eq "" || ![file exists $typical_file]} {
+    fail "no typical parasitics among $corners"
+} else {
+    set typical_total [tcl::mathop::+ 0.0 {*}[net_totals $typical_file 1000]]
+    foreach corner $corners {
+        set file $view_dir/${design}_$corner.spef
+        if {![file exists $file]} { fail "no parasitics for $corner"; continue }
+        if {![dict exists $scales $corner]} { fail "no capacitance factor for $corner"; continue }
+        set total [tcl::mathop::+ 0.0 {*}[net_totals $file 1000]]
+        if {$typical_total <= 0 || $total <= 0} { fail "[file tail $file]: no net capacitance read"; continue }
+        set ratio [expr {$total / $typical_total}]
+        if {abs($ratio - [dict get $scales $corner]) > 0.001} {
+            fail [format "%s: capacitance %.4f times the typical one's, not %s" [file tail $file] $ratio [dict get $scales $corner]]
+        }
+        puts [format "views check: %s capacitance %.4f times the typical one's" [file tail $file] $ratio]
+    }
+}
+
 # CORNERS APART
 # Every output is faster at the fast corner than at the slow one, with the typical between, and so is
 # each clock's tree. A model written with several corners loaded would show the slow figures throughout.
 set slow [lsearch -inline $corners slow*]
 set fast [lsearch -inline $corners fast*]
-set typical [lsearch -inline $corners typ*]
 if {$slow eq "" || $fast eq ""} {
     fail "no slow and fast corner among $corners"
 } elseif {[dict exists $clock_to_output $slow] && [dict exists $clock_to_output $fast]} {

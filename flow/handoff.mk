@@ -130,26 +130,32 @@ check-handoff-sdc-fails: $(SDC_FUNC) $(VIEWS)/$(DESIGN)_func.sdc $(SDC_WORK)/fun
 	    $(call expect_fail,$(SDC_WORK)/bad/other_register.log,handoff sdc check,ports differ in setup slack)
 	@echo "hand-off constraints check rejected both cases"
 
-# Each view read in a fresh session: the abstract's pins, supplies and obstructions, and each model's
-# ports, arcs and nominal conditions, with the fast corner's outputs ahead of the slow one's.
+# Each view read in a fresh session: the abstract's pins, supplies and obstructions, each model's ports,
+# arcs and nominal conditions, with the fast corner's outputs ahead of the slow one's, and each corner's
+# parasitics against the typical ones.
+VIEW_SPEF_SCALES = "$(foreach corner,$(VIEW_CORNERS),$(corner) $(SPEF_SCALE_$(corner)))"
 check-views: $(VIEW_FILES) flow/check_views.tcl
 	@mkdir -p $(VIEW_WORK)
-	@$(call check_layout,flow/check_views.tcl,VIEW_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)",$(VIEW_WORK)/check.log); \
+	@$(call check_layout,flow/check_views.tcl,VIEW_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SPEF_SCALES=$(VIEW_SPEF_SCALES),$(VIEW_WORK)/check.log); \
 	    status=$$?; $(call expect,$(VIEW_WORK)/check.log,views check,$$status)
 
-# A fast model that carries the slow corner's delays, as one written with both corners loaded would, and
-# an abstract without its VDD pin and antenna figures.
+# A fast model that carries the slow corner's delays, as one written with both corners loaded would, the
+# nominal parasitics in place of the fast ones, and an abstract without its VDD pin and antenna figures.
 check-views-fails: $(VIEW_FILES) flow/check_views.tcl
 	@rm -rf $(VIEW_WORK)/bad && mkdir -p $(VIEW_WORK)/bad
 	@cp $(VIEWS)/$(DESIGN).v $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_WORK)/bad
+	@ln -s $(abspath $(VIEWS)/$(DESIGN)_slow_1p08V_125C.spef) $(VIEW_WORK)/bad/$(DESIGN)_slow_1p08V_125C.spef
+	@ln -s $(abspath $(VIEWS)/$(DESIGN)_typ_1p20V_25C.spef) $(VIEW_WORK)/bad/$(DESIGN)_typ_1p20V_25C.spef
+	@ln -s $(abspath $(VIEWS)/$(DESIGN)_typ_1p20V_25C.spef) $(VIEW_WORK)/bad/$(DESIGN)_fast_1p32V_m40C.spef
 	@sed -e 's/slow_1p08V_125C/fast_1p32V_m40C/' -e 's/nom_voltage : 1.08/nom_voltage : 1.32/' \
 	    -e 's/nom_temperature : 125.0/nom_temperature : -40.0/' $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib \
 	    > $(VIEW_WORK)/bad/$(DESIGN)_fast_1p32V_m40C.lib
 	@sed -e '/^  PIN VDD$$/,/^  END VDD$$/d' -e '/^    ANTENNA/d' $(VIEWS)/$(DESIGN).lef > $(VIEW_WORK)/bad/$(DESIGN).lef
 	@! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEW_WORK)/bad/$(DESIGN).lef || { echo "the case changed nothing in the abstract"; exit 1; }
-	@$(call check_layout,flow/check_views.tcl,VIEW_DIR=$(VIEW_WORK)/bad VIEW_CORNERS="$(VIEW_CORNERS)",$(VIEW_WORK)/bad/check.log); \
-	    grep -e '^FAIL' -e '^VIEWS CHECK' $(VIEW_WORK)/bad/check.log | cut -c 1-160 | head -n 8; \
+	@$(call check_layout,flow/check_views.tcl,VIEW_DIR=$(VIEW_WORK)/bad VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SPEF_SCALES=$(VIEW_SPEF_SCALES),$(VIEW_WORK)/bad/check.log); \
+	    grep -e '^FAIL' -e '^VIEWS CHECK' $(VIEW_WORK)/bad/check.log | cut -c 1-160 | head -n 10; \
 	    grep -q '^VIEWS CHECK FAIL' $(VIEW_WORK)/bad/check.log && grep -q 'no supply pin VDD' $(VIEW_WORK)/bad/check.log && \
-	    grep -q 'not below' $(VIEW_WORK)/bad/check.log && grep -q 'without antenna' $(VIEW_WORK)/bad/check.log || \
+	    grep -q 'not below' $(VIEW_WORK)/bad/check.log && grep -q 'without antenna' $(VIEW_WORK)/bad/check.log && \
+	    grep -q 'fast_1p32V_m40C.spef: capacitance 1.0000 times' $(VIEW_WORK)/bad/check.log || \
 	    { echo "the views check did not reject the case"; exit 1; }
 	@echo "views check rejected the case"
