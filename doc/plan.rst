@@ -372,6 +372,37 @@ Timing budget
 - Clock insertion was estimated at 2.6 to 3.3 ns to the far corners against the 3.0 ns limit. On the final layout of
   run r009 it is 2.42 ns at the slow corner without derates, with 0.41 ns of skew including the SRAMs' lead.
 
+Repair margins
+--------------
+
+The repairs work on estimated wires, and the flow's final report reads its own extraction at nominal interconnect.
+Sign-off extracts again with the kit's via resistance and scales the capacitance by 1.12 at the slow corner and by
+0.88 at the fast one. The margins stand in for that difference. The figures below come from run r021, on the base
+layout unless the ECO layout of run r019 is named.
+
+- Capacitance, 35%. The repairs aim every net at 65% of its Liberty limit on the global routes, 195 fF for the
+  300 fF of a register output. Detailed routing takes the worst net to 247 fF in the flow's extraction, and the
+  scaling to 272 fF in sign-off's. The margin leaves 28 fF, and the scaling alone takes 25 fF of it.
+- Wire length, 800 um. A driver whose farthest load lies beyond 800 um is buffered, so that a routed detour round an
+  SRAM row cannot double a net's load. Five nets of the final layout still reach further (896 um at most), and
+  nine of the ECO layout. The worst slew is 0.274 ns against the 0.595 ns limit of an SRAM address pin, so slew
+  does not bind here and the limit serves the load.
+- Setup, 0.1 ns. It stands for what the estimates and the nominal extraction leave out at the slow corner, which is
+  the scaling and the via resistance. On the register read paths it covers neither: they come out up to 0.41 ns
+  better in the flow's nominal reading than in sign-off (0.64 ns on the ECO layout), and pass on their own slack
+  (0.81 and 0.59 ns in sign-off). Read scaled, as the ECO repair reads it, the excess is 0.07 ns (0.13 ns on the
+  ECO layout, more than the margin). The flow's databases hold a tenth of the kit's via resistance, and that is the
+  remaining difference on the paths that run r021 traced.
+- Hold, 0.05 ns, and 0.1 ns at the SRAM clock pins. It stands for the fast corner's lower capacitance, which makes
+  data arrive earlier. Sign-off's worst hold is 0.057 ns (0.058 ns on the ECO layout). The flow reads the worst hold
+  40 to 60 ps lower (12 to 18 ps on the ECO layout), mostly because the kit's cell Liberty gives pin capacitance as
+  ranges that the timer reads at their pessimistic end, while single endpoints read up to 0.11 ns better than in
+  sign-off at the fast corner.
+
+The flow is optimistic against sign-off at the slow corner, in setup, capacitance (25 fF) and slew (27 ps), and in
+the ECO layout's worst setup (0.263 ns against 0.173 ns). It is pessimistic in the worst hold and, on the base, in
+the drift update. None of the margins can be dropped on these figures.
+
 RTL freeze
 ----------
 
