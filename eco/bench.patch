@@ -1,8 +1,7 @@
 diff --git a/model/mfta_model_pkg.sv b/model/mfta_model_pkg.sv
-index fe55a4f..f9e446b 100644
 --- a/model/mfta_model_pkg.sv
 +++ b/model/mfta_model_pkg.sv
-@@ -31,6 +31,7 @@ package mfta_model_pkg;
+@@ -31,6 +31,7 @@
  
      // GLOBAL REGISTERS
      bit        freeze;
@@ -10,7 +9,7 @@ index fe55a4f..f9e446b 100644
      bit [31:0] scratch;
      bit [31:0] drop_count;
      bit [31:0] evt_drop_count;
-@@ -85,6 +86,7 @@ package mfta_model_pkg;
+@@ -85,6 +86,7 @@
  
      function void core_reset();
        freeze = 0;
@@ -18,7 +17,7 @@ index fe55a4f..f9e446b 100644
        scratch = 0;
        drop_count = 0;
        evt_drop_count = 0;
-@@ -172,6 +174,15 @@ package mfta_model_pkg;
+@@ -172,6 +174,15 @@
        return sum[15:0];
      endfunction
  
@@ -34,7 +33,7 @@ index fe55a4f..f9e446b 100644
      static function bit [63:0] advance(bit [63:0] old_phase, bit [15:0] old_drift, bit [11:0] gap);
        return old_phase + 64'(sign_extend16(old_drift) * longint'(gap));
      endfunction
-@@ -299,7 +310,7 @@ package mfta_model_pkg;
+@@ -299,7 +310,7 @@
          if (ts_first) begin
            error = longint'(offset - predicted);
            phase[index] = predicted + 64'(error >>> kp);
@@ -43,7 +42,7 @@ index fe55a4f..f9e446b 100644
            valid = 3'b111;
          end else begin
            phase[index] = predicted;
-@@ -367,7 +378,7 @@ package mfta_model_pkg;
+@@ -367,7 +378,7 @@
          case (addr)
            16'h0000: return ID_VALUE;
            16'h0001: return {8'd0, 8'(CLASSES), 8'(FLOWS), 5'd0, 3'(lane_count)};
@@ -52,7 +51,7 @@ index fe55a4f..f9e446b 100644
            16'h0004: return drop_count;
            16'h0005: return evt_drop_count;
            16'h0006: return rec_count;
-@@ -422,7 +433,10 @@ package mfta_model_pkg;
+@@ -422,7 +433,10 @@
          return;
        if (addr[15:12] == 4'h0) begin
          case (addr)
@@ -65,10 +64,9 @@ index fe55a4f..f9e446b 100644
            16'h0005: evt_drop_count = 0;
            16'h0006: rec_count = 0;
 diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
-index f1b15c4..8b4c1f3 100644
 --- a/tb/mfta_tb.sv
 +++ b/tb/mfta_tb.sv
-@@ -52,6 +52,7 @@ module mfta_tb;
+@@ -52,6 +52,7 @@
    );
  
    // RUN SETTINGS
@@ -76,7 +74,7 @@ index f1b15c4..8b4c1f3 100644
    string       test_name;
    int unsigned seed = 0;
    real         period_ns = 0.0;
-@@ -799,10 +800,10 @@ module mfta_tb;
+@@ -799,10 +800,10 @@
      if (print_signature)
        $display("SIGNATURE %s %08h", key, signature);
      found = 0;
@@ -89,7 +87,7 @@ index f1b15c4..8b4c1f3 100644
      end else begin
        while (!$feof(file)) begin
          line = "";
-@@ -817,7 +818,7 @@ module mfta_tb;
+@@ -817,7 +818,7 @@
        $fclose(file);
        if (!print_signature) begin
          if (!found)
@@ -98,7 +96,7 @@ index f1b15c4..8b4c1f3 100644
          else if (expected != signature)
            fail($sformatf("port signature %08h differs from the expected %08h", signature, expected));
        end
-@@ -897,6 +898,131 @@ module mfta_tb;
+@@ -897,6 +898,131 @@
      return make_record(lane, flow, arrival, ticks[47:16], 1);
    endfunction
  
@@ -230,7 +228,7 @@ index f1b15c4..8b4c1f3 100644
    // RANDOM TRAFFIC AND HOST OPERATIONS
  
    // Draws are taken one statement at a time: simulators order the arguments of a call differently.
-@@ -1328,9 +1454,13 @@ module mfta_tb;
+@@ -1328,9 +1454,13 @@
        reg_expect(ADDR_SCRATCH, 32'h5A3C_F069);
        reg_expect(ADDR_CONTROL, 0);
        reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
@@ -246,7 +244,7 @@ index f1b15c4..8b4c1f3 100644
        reg_write(ADDR_CONTROL, 0);
        reg_expect(ADDR_CONTROL, 0);
        reg_expect(ADDR_EVT_DROP_COUNT, 0);
-@@ -1752,6 +1882,99 @@ module mfta_tb;
+@@ -1752,6 +1882,99 @@
        reg_expect(ADDR_SCRATCH, 32'h5A3C_F069);
      endtask
  
@@ -346,7 +344,7 @@ index f1b15c4..8b4c1f3 100644
      task test_features();
        features_registers();
        features_rates();
-@@ -1764,6 +1987,7 @@ module mfta_tb;
+@@ -1764,6 +1987,7 @@
        features_clear();
        features_reenable();
        features_counters();
@@ -354,7 +352,7 @@ index f1b15c4..8b4c1f3 100644
      endtask
  
      task random_setup(int flows_on);
-@@ -1905,6 +2129,8 @@ module mfta_tb;
+@@ -1905,6 +2129,8 @@
        bit [31:0] data;
        longint    stalls;
        int        lane;
@@ -363,7 +361,7 @@ index f1b15c4..8b4c1f3 100644
        quiesce();
        reg_read(ADDR_REC_COUNT, data);
        reg_read(ADDR_DROP_COUNT, data);
-@@ -1914,7 +2140,9 @@ module mfta_tb;
+@@ -1914,7 +2140,9 @@
          reg_write(ADDR_REC_COUNT, 0);
          reg_write(ADDR_DROP_COUNT, 0);
        end
@@ -374,7 +372,7 @@ index f1b15c4..8b4c1f3 100644
        reg_read(ADDR_CONTROL, data);
        for (int i = 0; i < 2; i++) begin
          lane = rng.below(lanes);
-@@ -2277,6 +2505,8 @@ module mfta_tb;
+@@ -2282,6 +2510,8 @@
        // freeze against records: a wider window, since the control register crosses without the lane
        for (int trial = 0; trial < 8; trial++)
          race_trial(0, 1, 1, ADDR_CONTROL, trial % 2 ? 32'h0 : 32'h1, trial % 8 - 6, 4, 2, "freeze", 30);
@@ -383,7 +381,7 @@ index f1b15c4..8b4c1f3 100644
        reg_write(ADDR_CONTROL, 0);
  
        // counters read and cleared under traffic, checked against their windows
-@@ -2540,6 +2770,7 @@ module mfta_tb;
+@@ -2545,6 +2775,7 @@
        int        length;
  
        // mid-traffic, then a histogram read of a last cleared word in the first cycle after the reset
@@ -391,7 +389,7 @@ index f1b15c4..8b4c1f3 100644
        random_setup(8);
  
        // every flow of every lane holds state before the reset
-@@ -2715,6 +2946,7 @@ module mfta_tb;
+@@ -2720,6 +2951,7 @@
        int        length;
  
        // rst_n alone at four cycles, with a write in flight
@@ -399,7 +397,7 @@ index f1b15c4..8b4c1f3 100644
        random_setup(8);
        random_start();
        value = rng.next32();
-@@ -2735,6 +2967,7 @@ module mfta_tb;
+@@ -2740,6 +2972,7 @@
  
        // reg_rst_n alone at two cycles: the core keeps its state and the traffic goes on
        quiesce();
@@ -407,7 +405,7 @@ index f1b15c4..8b4c1f3 100644
        random_setup(8);
        random_start();
        old_value = sb.model.reg_read(ADDR_SCRATCH);
-@@ -2751,6 +2984,7 @@ module mfta_tb;
+@@ -2756,6 +2989,7 @@
        else if (data !== old_value)
          fail($sformatf("SCRATCH reads %h after reg_rst_n, neither %h nor %h", data, old_value, value));
        account(0, ADDR_SCRATCH, 0, data);
@@ -416,7 +414,6 @@ index f1b15c4..8b4c1f3 100644
        quiesce();
        for (int lane = 0; lane < lanes; lane++) begin
 diff --git a/tb/update_signatures.sh b/tb/update_signatures.sh
-index 9926e41..09d2487 100755
 --- a/tb/update_signatures.sh
 +++ b/tb/update_signatures.sh
 @@ -1,14 +1,21 @@
@@ -446,7 +443,7 @@ index 9926e41..09d2487 100755
  
  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module mfta_tb -Mdir $work/obj -j 4 \
      $files \
-@@ -32,12 +39,13 @@ done < $work/runs.txt
+@@ -32,12 +39,13 @@
  
  # a failing run leaves the expected signatures alone
  if [ $status -ne 0 ]; then

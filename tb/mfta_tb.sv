@@ -1977,10 +1977,15 @@ module mfta_tb;
       bit [63:0] rates[8][4];
       bit [63:0] inverses[8][4];
       int        flow;
+      int        kp;
+      int        kd;
 
       for (int lane = 0; lane < lanes; lane++) begin
         for (int class_number = 0; class_number < 4; class_number++) begin
-          reg_write(class_addr(lane, class_number, GAIN), gain_word(rng.range(0, 3), rng.range(8, 14)));
+          // Simulators differ in the order in which they evaluate a call's arguments, so each draw is taken alone.
+          kd = rng.range(8, 14);
+          kp = rng.range(0, 3);
+          reg_write(class_addr(lane, class_number, GAIN), gain_word(kp, kd));
           reg_write(class_addr(lane, class_number, SHIFT), random_shift(14, 18, 3, 0, 0));
           reg_write(class_addr(lane, class_number, THRESH), random_thresh());
         end

@@ -23,11 +23,7 @@ PRESENT = "present"
 INTENDED = {}
 
 # Runs of the present RTL whose signature may differ from tests/cases/signatures.txt, by (run, signature)
-RECORDED_EXCEPTIONS = {
-    ("product 1", "82058758"):
-        "the product run draws the two fields of a gain word as two arguments of one call, and this "
-        "simulator evaluates them in the opposite order to the one the recorded signature was made with",
-}
+RECORDED_EXCEPTIONS = {}
 
 # Port fields of the trace, in the order of the bench's signature words
 CONTROL_BITS = ([f"scan_in[{bit}]" for bit in range(15, -1, -1)]
