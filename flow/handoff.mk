@@ -101,8 +101,9 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc flow/handoff_sdc.py $(SDC_
 
 # $(call read_alone,SDC,NAME,MODE): the stand-alone reading of SDC on the hand-off's netlist and parasitics,
 # compared with the mode's slacks under the project's constraints, in $(SDC_WORK)/NAME.log
-read_alone = $(call check_layout,flow/sdc_slacks.tcl,VIEW_DIR=$(VIEWS) SLACK_READING=standalone SLACK_SDC=$(1) \
-    SLACK_TABLE=$(SDC_WORK)/$(2).tsv SLACK_REFERENCE=$(SDC_WORK)/$(3).flow.tsv,$(SDC_WORK)/$(2).log)
+alone_settings = VIEW_DIR=$(VIEWS) SLACK_READING=standalone SLACK_SDC=$(1) SLACK_TABLE=$(SDC_WORK)/$(2).tsv \
+    SLACK_REFERENCE=$(SDC_WORK)/$(3)
+read_alone = $(call check_layout,flow/sdc_slacks.tcl,$(call alone_settings,$(1),$(2),$(3).flow.tsv),$(SDC_WORK)/$(2).log)
 
 # Each hand-off file read in a fresh session without the helper: every port's worst setup and hold slack
 # at the slow and fast corners must be within 1 ps of that under the project's constraints.
@@ -112,23 +113,55 @@ check-handoff-sdc: $(VIEW_SDCS) $(VIEW_MODES:%=$(SDC_WORK)/%.flow.tsv) $(VIEWS)/
 	    status=$$?; $(call expect,$(SDC_WORK)/$$mode.alone.log,handoff sdc check,$$status); \
 	done
 
-# The functional constraints copied as they are, which source the helper, and the hand-off file with the
-# register port's reference moved to the acknowledge register.
+# $(call reject_cases,READER,FOLDER): the functional constraints copied as they are, which source the helper,
+# and the hand-off file with the register port's reference moved to the acknowledge register, both read by
+# READER; each must be rejected.
+define reject_cases
+@rm -rf $(SDC_WORK)/$(2) && mkdir -p $(SDC_WORK)/$(2)
+@cp $(SDC_FUNC) $(SDC_WORK)/$(2)/copied.sdc
+@sed -f tests/cases/handoff_sdc_other_register.sed $(VIEWS)/$(DESIGN)_func.sdc > $(SDC_WORK)/$(2)/other_register.sdc
+@! cmp -s $(VIEWS)/$(DESIGN)_func.sdc $(SDC_WORK)/$(2)/other_register.sdc || { echo "the case changed nothing in the file"; exit 1; }
+@echo "constraints copied as they are:"; \
+    $(call $(1),$(SDC_WORK)/$(2)/copied.sdc,$(2)/copied,func); \
+    grep '^FAIL' $(SDC_WORK)/$(2)/copied.log | cut -c 1-200; \
+    $(call expect_fail,$(SDC_WORK)/$(2)/copied.log,handoff sdc check,does not read alone: .*the constraints source)
+@echo "another reference register:"; \
+    $(call $(1),$(SDC_WORK)/$(2)/other_register.sdc,$(2)/other_register,func); \
+    grep '^FAIL' $(SDC_WORK)/$(2)/other_register.log | cut -c 1-200; \
+    $(call expect_fail,$(SDC_WORK)/$(2)/other_register.log,handoff sdc check,ports differ in setup slack)
+@echo "hand-off constraints check rejected both cases"
+endef
+
 check-handoff-sdc-fails: $(SDC_FUNC) $(VIEWS)/$(DESIGN)_func.sdc $(SDC_WORK)/func.flow.tsv $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) \
     flow/sdc_slacks.tcl tests/cases/handoff_sdc_other_register.sed
-	@rm -rf $(SDC_WORK)/bad && mkdir -p $(SDC_WORK)/bad
-	@cp $(SDC_FUNC) $(SDC_WORK)/bad/copied.sdc
-	@sed -f tests/cases/handoff_sdc_other_register.sed $(VIEWS)/$(DESIGN)_func.sdc > $(SDC_WORK)/bad/other_register.sdc
-	@! cmp -s $(VIEWS)/$(DESIGN)_func.sdc $(SDC_WORK)/bad/other_register.sdc || { echo "the case changed nothing in the file"; exit 1; }
-	@echo "constraints copied as they are:"; \
-	    $(call read_alone,$(SDC_WORK)/bad/copied.sdc,bad/copied,func); \
-	    grep '^FAIL' $(SDC_WORK)/bad/copied.log | cut -c 1-200; \
-	    $(call expect_fail,$(SDC_WORK)/bad/copied.log,handoff sdc check,does not read alone: .*the constraints source)
-	@echo "another reference register:"; \
-	    $(call read_alone,$(SDC_WORK)/bad/other_register.sdc,bad/other_register,func); \
-	    grep '^FAIL' $(SDC_WORK)/bad/other_register.log | cut -c 1-200; \
-	    $(call expect_fail,$(SDC_WORK)/bad/other_register.log,handoff sdc check,ports differ in setup slack)
-	@echo "hand-off constraints check rejected both cases"
+	$(call reject_cases,read_alone,bad)
+
+# IN THE OPEN TIMER
+# The same check in OpenROAD's timer, which sign-off runs and which reads no database of ours: the project's
+# constraints on the hand-off's netlist, where the helper picks its own registers, against the hand-off files.
+# It takes some minutes a session, so make views leaves it out.
+.PHONY: check-handoff-sdc-open check-handoff-sdc-open-fails
+OPEN_TIMER ?= openroad
+open_timing = BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FUNC) $(2) $(OPEN_TIMER) -exit -no_splash -threads $(VIEW_THREADS) $(1) > $(3) 2>&1
+read_alone_open = $(call open_timing,flow/sdc_slacks.tcl,$(call alone_settings,$(1),$(2),$(3).open.tsv),$(SDC_WORK)/$(2).log)
+
+$(SDC_WORK)/%.open.tsv: constraints/$(DESIGN)_%.sdc flow/sdc_slacks.tcl flow/settings.tcl $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS)
+	@mkdir -p $(@D)
+	@$(call open_timing,flow/sdc_slacks.tcl,VIEW_DIR=$(VIEWS) SLACK_READING=flow SLACK_SDC=$< SLACK_TABLE=$@.new \
+	    SLACK_PINS=$(SDC_WORK)/$*.open.pins,$(SDC_WORK)/$*.open.log) || \
+	    { grep -e '^FAIL' -e '^Error' $(SDC_WORK)/$*.open.log; tail -n 5 $(SDC_WORK)/$*.open.log; exit 1; }
+	@grep '^handoff sdc' $(SDC_WORK)/$*.open.log
+	@mv $@.new $@
+
+check-handoff-sdc-open: $(VIEW_SDCS) $(VIEW_MODES:%=$(SDC_WORK)/%.open.tsv) $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS) flow/sdc_slacks.tcl
+	@for mode in $(VIEW_MODES); do \
+	    $(call read_alone_open,$(VIEWS)/$(DESIGN)_$$mode.sdc,$$mode.open_alone,$$mode); \
+	    status=$$?; $(call expect,$(SDC_WORK)/$$mode.open_alone.log,handoff sdc check,$$status); \
+	done
+
+check-handoff-sdc-open-fails: $(SDC_FUNC) $(VIEWS)/$(DESIGN)_func.sdc $(SDC_WORK)/func.open.tsv $(VIEWS)/$(DESIGN).v \
+    $(VIEW_SPEFS) flow/sdc_slacks.tcl tests/cases/handoff_sdc_other_register.sed
+	$(call reject_cases,read_alone_open,bad_open)
 
 # Each view read in a fresh session: the abstract's pins, supplies and obstructions, each model's ports,
 # arcs and nominal conditions, with the fast corner's outputs ahead of the slow one's, and each corner's

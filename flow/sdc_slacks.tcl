@@ -21,21 +21,22 @@ dict for {name files} $corner_liberty {
 }
 
 # LAYOUT AND PARASITICS
-# The flow's reading takes the final database with the sign-off helper that the constraints source. The
-# stand-alone reading takes what an integrator gets: the netlist and the parasitics of each corner, and
-# no file outside the constraints.
-if {$reading eq "flow"} {
+# The flow's reading takes the final database, or the netlist in a timer that can't read the database,
+# with the sign-off helper that the constraints source. The stand-alone reading takes what an integrator
+# gets: the netlist and the parasitics of each corner, and no file outside the constraints.
+if {$reading ni {flow standalone}} {
+    error "SLACK_READING is $reading, where flow or standalone is expected"
+}
+if {$reading eq "flow" && [info exists ::env(VIEW_DB)]} {
     read_corners
     read_db $::env(VIEW_DB)
-} elseif {$reading eq "standalone"} {
+} else {
     read_lef $tech_lef
     read_lef $cell_lef
     read_lef $sram_lef
     read_corners
     read_verilog $view_dir/$design.v
     link_design $design
-} else {
-    error "SLACK_READING is $reading, where flow or standalone is expected"
 }
 dict for {name file} $spef_files {
     read_spef -corner $name $file
