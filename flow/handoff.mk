@@ -30,10 +30,12 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_CORNERS:%=$(V
 
 views: check-views check-handoff-sdc
 
-# The models' clock tree paths, minimum periods and port figures that the integration notes give
+# The models' clock tree paths, minimum periods and port figures that the integration notes give;
+# MODEL_COMPARE=FOLDER adds the change from earlier models of the same names
 .PHONY: model-figures
 model-figures: $(VIEW_FILES)
-	python3 flow/model_figures.py $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+	python3 flow/model_figures.py $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
+	    $(if $(MODEL_COMPARE),--compare $(VIEW_CORNERS:%=$(MODEL_COMPARE)/$(DESIGN)_%.lib))
 
 # The view sessions are short and run on fewer threads than the flow.
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_%.lib $(VIEW_WORK)/sdc/%.pins check-views check-views-fails \

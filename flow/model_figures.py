@@ -86,44 +86,66 @@ def group_figures(templates, pins, pattern, load):
 
 
 # REPORT
+# {label: [(figure, ns)]} of one model, clocks first and then the port groups
+def model_figures(path, load):
+    templates, pins = read_model(path)
+    rows = {}
+    for clock in CLOCKS:
+        if clock not in pins:
+            sys.exit(f"{path}: no clock pin {clock}")
+        tree = {}
+        period = None
+        for arc in pins[clock]:
+            values = [table_value(templates, table) for name, table in arc["tables"].items()
+                      if "transition" not in name]
+            if arc["type"] in ("min_clock_tree_path", "max_clock_tree_path"):
+                tree[arc["type"][:3]] = values
+            elif arc["type"] == "minimum_period":
+                period = max(values)
+        if set(tree) != {"min", "max"}:
+            sys.exit(f"{path}: {clock} lacks a clock tree path")
+        rows[clock] = [("tree min", min(tree["min"])), ("max", max(tree["max"]))]
+        rows[clock].append(("minimum period", period))
+    for label, pattern in GROUPS:
+        figures = group_figures(templates, pins, pattern, load)
+        rows[label] = []
+        if figures["setup"]:
+            rows[label].append(("setup", max(figures["setup"])))
+        if figures["hold"]:
+            rows[label].append(("hold", max(figures["hold"])))
+        if figures["late"]:
+            rows[label].append(("clock-to-output latest", max(figures["late"])))
+        if figures["early"]:
+            rows[label].append(("earliest", min(figures["early"])))
+        if not rows[label]:
+            sys.exit(f"{path}: no arc for {label}")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Figures of the block's timing models for the integration notes")
     parser.add_argument("models", nargs="+", help="one Liberty model a corner")
     parser.add_argument("--load", type=float, default=0.020, help="output load in pF")
+    parser.add_argument("--compare", nargs="+", default=[], help="earlier models of the same corners, in the same order")
     arguments = parser.parse_args()
+    if arguments.compare and len(arguments.compare) != len(arguments.models):
+        sys.exit(f"{len(arguments.compare)} models to compare with, where {len(arguments.models)} are given")
 
-    for path in arguments.models:
-        templates, pins = read_model(path)
-        print(f"model {path}")
-        for clock in CLOCKS:
-            if clock not in pins:
-                sys.exit(f"{path}: no clock pin {clock}")
-            tree = {}
-            period = None
-            for arc in pins[clock]:
-                values = [table_value(templates, table) for name, table in arc["tables"].items()
-                          if "transition" not in name]
-                if arc["type"] in ("min_clock_tree_path", "max_clock_tree_path"):
-                    tree[arc["type"][:3]] = values
-                elif arc["type"] == "minimum_period":
-                    period = max(values)
-            if set(tree) != {"min", "max"}:
-                sys.exit(f"{path}: {clock} lacks a clock tree path")
-            print(f"  {clock:8s} tree min {min(tree['min']):.3f} ns, max {max(tree['max']):.3f} ns, "
-                  f"minimum period {'none' if period is None else f'{period:.3f} ns'}")
-        for label, pattern in GROUPS:
-            figures = group_figures(templates, pins, pattern, arguments.load)
+    for index, path in enumerate(arguments.models):
+        rows = model_figures(path, arguments.load)
+        earlier = model_figures(arguments.compare[index], arguments.load) if arguments.compare else None
+        print(f"model {path}" + (f", against {arguments.compare[index]}" if earlier else ""))
+        for label, figures in rows.items():
             parts = []
-            if figures["setup"]:
-                parts.append(f"setup {max(figures['setup']):.3f}")
-            if figures["hold"]:
-                parts.append(f"hold {max(figures['hold']):.3f}")
-            if figures["late"]:
-                parts.append(f"clock-to-output latest {max(figures['late']):.3f}")
-            if figures["early"]:
-                parts.append(f"earliest {min(figures['early']):.3f}")
-            if not parts:
-                sys.exit(f"{path}: no arc for {label}")
+            for position, (name, value) in enumerate(figures):
+                if value is None:
+                    parts.append(f"{name} none")
+                    continue
+                text = f"{name} {value:.3f}"
+                if earlier:
+                    before = dict(earlier[label]).get(name)
+                    text += " (no figure before)" if before is None else f" ({before:.3f}, {value - before:+.3f})"
+                parts.append(text)
             print(f"  {label:38s} {', '.join(parts)} ns")
 
 
