@@ -26,7 +26,7 @@ file committed (``36d668a``), and r013 ran the whole command again without ``--r
 
 The project's own checks that ``make signoff`` runs after the command passed too: the flow gate, the four-state reset
 check on the RTL and both netlists, the scan shift through all 16 chains, clock insertion, skew and slew in both modes at
-the three corners, and eqcheck on the synthesized netlist.
+the three corners, and the equivalence proof of the synthesized netlist.
 
 =========================== ============== ==============
 Figure                      r011           r013

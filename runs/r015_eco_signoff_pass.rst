@@ -32,8 +32,8 @@ mutants caught                  30/30, 17/20      30/30, 17/20
 
 The project's own checks that ``make signoff`` runs after the command passed on the ECO layout: the flow gate, the
 four-state reset check, scan shift through all 16 chains (chain 6 one flop longer), clock insertion, skew and slew
-in both modes at three corners, the macro placements and scan order against the base, and eqcheck, which proved the
-routed netlist with its chains equal to the patched RTL.
+in both modes at three corners, the macro placements and scan order against the base, and the equivalence proof of the
+routed netlist with its chains against the patched RTL.
 
 The drift update of lane 2 binds: the rounding costs about 1.1 ns there, of the 1.3 ns that the base kept. The
 added cells are the 2,521 copied cone cells, the buffers of the two repairs and the new flop. The record's figures

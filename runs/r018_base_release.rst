@@ -20,7 +20,7 @@ the release bars and lets no item stand open. The command ran alone, in 35 minut
 
 The project's own checks that ``make signoff`` runs after the command passed too: the flow gate, the four-state reset
 check on the RTL and both netlists, scan shift through all 16 chains, clock insertion, skew and slew in both modes at
-the three corners, and eqcheck on the synthesized netlist.
+the three corners, and the equivalence proof of the synthesized netlist.
 
 ============================== ================ ================
 Figure                         r013 (no spares) r018

@@ -17,7 +17,7 @@ r018 at commit ``749778e``. The ECO revision is built on the base with spare gat
 
 The project's own checks after it passed on the ECO layout: the flow gate, the four-state reset check, scan shift
 through all 16 chains, clock insertion, skew and slew in both modes at three corners, the macro placements and scan
-order against the base, eqcheck on the patched netlist and on the routed netlist with its chains.
+order against the base, and the equivalence proofs of the patched netlist and of the routed netlist with its chains.
 
 =============================== ================= =================
 Figure                          ECO r015          ECO r019
