@@ -7,14 +7,15 @@ pair, ``VDD`` and ``VSS`` at 1.20 V. Signals use Metal1 to Metal5, the block's g
 left to the chip. The function and the ports are given in the Media flow timing analyzer specification and the Media
 flow timing analyzer interface. These notes cover what the chip needs to place, power, clock and time the block.
 
-Figures in these notes come from ``make views`` and ``make model-figures`` on the final layout that the flow builds at
-commit ``84176f1``, which is the layout of sign-off run r018, unless a figure names another run.
+Figures in these notes come from ``make views``, ``make check-handoff-sdc-open`` and ``make model-figures`` in run r024,
+the hand-off views of the base layout at commit ``98b5b78``, which is the layout of sign-off run r018, unless a figure
+names another run.
 
 Views
 -----
 
 ``make views`` builds the views from the final layout and puts them in ``build/mfta/views/``. It then reads each of
-them in a fresh session (``make check-views``).
+them in a fresh session (``make check-views`` and ``make check-handoff-sdc``).
 
 .. list-table::
    :header-rows: 1
@@ -26,29 +27,150 @@ them in a fresh session (``make check-views``).
      - final layout, with the cells and SRAMs merged in
    * - ``mfta.lef``
      - abstract with pins, supply pins on TopMetal1 and obstructions
+   * - ``mfta.v``
+     - final netlist, without fill cells and antenna diodes
+   * - ``mfta_slow_1p08V_125C.spef``
+     - parasitics for the slow corner, the extracted capacitance times 1.12
+   * - ``mfta_typ_1p20V_25C.spef``
+     - parasitics for the typical corner, as extracted
+   * - ``mfta_fast_1p32V_m40C.spef``
+     - parasitics for the fast corner, the extracted capacitance times 0.88
    * - ``mfta_slow_1p08V_125C.lib``
      - timing model, slow corner
    * - ``mfta_typ_1p20V_25C.lib``
      - timing model, typical corner
    * - ``mfta_fast_1p32V_m40C.lib``
      - timing model, fast corner (the SRAM's fast view is characterized at -55 C)
-   * - ``mfta.v``
-     - final netlist, without fill cells and antenna diodes
-   * - ``mfta_nominal.spef``
-     - parasitics of the final layout
    * - ``mfta_func.sdc``, ``mfta_shift.sdc``
-     - constraints of the functional and scan shift modes, as the block is signed off with them
+     - constraints of the functional and scan shift modes, generated from the final layout so that they stand alone
 
-Each timing model is written in a session of its own with only that corner's libraries loaded, the extracted
-parasitics read and the functional constraints applied. With several corners loaded, every model would carry the slow
-corner's clock-to-output. The models are written from a copy of the functional constraints without
-``set_driving_cell``, which make derives from ``mfta_func.sdc`` at build time, so that no driver of ours enters an
-arc. The chip times the ports with its own drivers. In our flow the model came out the same with and without that
-line, but we keep the copy so that the model does not rest on that.
+Parasitics
+~~~~~~~~~~
 
-The layout has one extraction, made with the only extraction rules that the flow has for IHP SG13G2, which describe
-nominal interconnect. That one SPEF serves all three corners, so it is named for its interconnect corner and not for a
-timing corner.
+The flow extracts the routed layout once, with the only extraction rules that it has for IHP SG13G2, which describe
+nominal interconnect. Sign-off times the slow corner with that capacitance times 1.12 and the fast corner with it
+times 0.88, and we hand off each corner's SPEF scaled the same way. Every net total and every ground and coupling
+capacitor is scaled, and resistances stay as extracted. The typical SPEF is the extraction itself. The view check
+compares the totals of the first 1,000 nets of each file with the typical one's and found 1.1200 and 0.8800.
+
+The SPEFs are the flow's extraction. Sign-off extracts the layout again with the same rules. On five port nets that
+we compared (``clk``, ``rec_valid``, ``rec_ready``, ``evt_valid`` and ``reg_ack``), the flow's totals came out 1 to 9%
+above those of sign-off's extraction in run r018. We have not compared the whole files. The via resistance in the
+SPEFs is also the flow's, which is low: the settings for the placement estimates, which the flow reads before it
+extracts, leave 2.0 ohm on Via1 to Via4 and 0.4 ohm on TopVia1, where the kit's technology LEF and sign-off give 20 and
+4 ohm (run r021). The hand-off SPEFs will take the kit's values once the flow extracts with them.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session of its own with only that corner's libraries loaded, that corner's SPEF read
+and the functional constraints applied. With several corners loaded, every model would carry the slow corner's
+clock-to-output. The models are written from a copy of the project's functional constraints without
+``set_driving_cell``, which make derives at build time, so that no driver of ours enters an arc. The chip times the
+ports with its own drivers. In our flow the model came out the same with and without that line, but we keep the copy
+so that the model does not rest on that.
+
+The models of the release (r018, r019) were all written from the nominal SPEF. Written from the scaled SPEFs, the slow
+model is later and the fast model earlier, as the tables show for the figures of the port budgets below. They compare
+the models of r024 with those that ``make views`` wrote from the nominal SPEF of the same layout before the change
+(commit ``2894741``), with ``make model-figures MODEL_COMPARE=FOLDER``. The typical model is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Slow, nominal SPEF
+     - Slow, own SPEF
+     - Change
+   * - ``clk`` tree, max
+     - 2.353 ns
+     - 2.436 ns
+     - +0.084 ns
+   * - ``rec_ready`` clock-to-output, latest
+     - 3.650 ns
+     - 3.832 ns
+     - +0.182 ns
+   * - ``evt_valid``, ``evt_data`` clock-to-output, latest
+     - 4.112 ns
+     - 4.320 ns
+     - +0.209 ns
+   * - ``reg_ack``, ``reg_rdata`` clock-to-output, latest
+     - 3.083 ns
+     - 3.275 ns
+     - +0.193 ns
+   * - ``scan_out`` clock-to-output, latest
+     - 3.635 ns
+     - 3.772 ns
+     - +0.137 ns
+   * - ``rec_valid``, ``rec_data`` setup
+     - 0.724 ns
+     - 0.837 ns
+     - +0.113 ns
+   * - ``evt_ready`` setup
+     - 0.296 ns
+     - 0.296 ns
+     - 0.000 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` setup
+     - 1.144 ns
+     - 1.218 ns
+     - +0.074 ns
+   * - ``scan_in`` setup
+     - 1.343 ns
+     - 1.478 ns
+     - +0.135 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Fast, nominal SPEF
+     - Fast, own SPEF
+     - Change
+   * - ``clk`` tree, max
+     - 1.097 ns
+     - 1.044 ns
+     - -0.054 ns
+   * - ``rec_ready`` clock-to-output, earliest
+     - 1.504 ns
+     - 1.431 ns
+     - -0.073 ns
+   * - ``evt_valid``, ``evt_data`` clock-to-output, earliest
+     - 1.313 ns
+     - 1.258 ns
+     - -0.055 ns
+   * - ``reg_ack``, ``reg_rdata`` clock-to-output, earliest
+     - 0.620 ns
+     - 0.600 ns
+     - -0.020 ns
+   * - ``scan_out`` clock-to-output, earliest
+     - 1.025 ns
+     - 0.973 ns
+     - -0.052 ns
+   * - ``rec_valid``, ``rec_data`` setup
+     - 0.172 ns
+     - 0.137 ns
+     - -0.035 ns
+   * - ``evt_ready`` setup
+     - 0.078 ns
+     - 0.081 ns
+     - +0.003 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` setup
+     - 0.426 ns
+     - 0.400 ns
+     - -0.025 ns
+   * - ``scan_in`` setup
+     - 0.496 ns
+     - 0.445 ns
+     - -0.051 ns
+
+The latest clock-to-output of the fast model moved by -0.058 to -0.089 ns in the same way. The slow clock-to-output
+figures moved by 0.14 to 0.21 ns, of which the later clock tree gives about 0.08 ns. A chip timed with the release's
+slow model therefore saw up to 0.21 ns more margin on the block's outputs than sign-off's scaling leaves.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
 
 The view check reads the abstract with the kit's technology LEF and each model with ``read_liberty``. It checks that
 the abstract and every model have exactly the netlist's ports, that the supply pins lie on TopMetal1 alone, that
@@ -56,47 +178,95 @@ Metal1 to TopMetal1 are obstructed and TopMetal2 is not, that every connected in
 every connected output pin a diffusion area, and that every port has an arc, except ``scan_en`` and
 ``scan_mode`` (constant in the functional mode) and the ports that the netlist leaves unconnected, which are
 ``rec_data[7:1]`` (unused flags, Media flow timing analyzer interface, Record interface). It also checks each model's
-nominal voltage and temperature against its corner, and that at the fast corner every output's clock-to-output and
-each clock's tree delay are below the slow corner's, with the typical clock-to-output between them. The fast outputs
-came out at 0.41 to 0.45 times the slow ones. ``make check-views-fails`` runs the check on a fast model that carries
-the slow delays and on an abstract without its ``VDD`` pin and antenna figures, and passes only when all three faults
-are reported.
+nominal voltage and temperature against its corner, that at the fast corner every output's clock-to-output and
+each clock's tree delay are below the slow corner's, with the typical clock-to-output between them, and each SPEF's
+scale against the typical one. The fast outputs came out at 0.36 to 0.42 times the slow ones (0.41 to 0.45 with the
+nominal SPEF). ``make check-views-fails`` runs the check on a fast model that carries the slow delays, on the nominal
+SPEF handed off as the fast one, and on an abstract without its ``VDD`` pin and antenna figures, and passes only when
+all four faults are reported.
 
-The GDS, netlist, SPEF and constraints are copies of what the flow wrote. The SPEF and the functional constraints are
-read by each model's session. The GDS is not read again here.
+The GDS and the netlist are copies of what the flow wrote. The GDS is not read again here.
 
 Revisions
 ~~~~~~~~~
 
-Two revisions ship. The base revision truncates the drift update; the ECO revision rounds it and has the
-``truncate`` bit in ``CONTROL`` (Media flow timing analyzer interface, Drift rounding). ``make REVISION=eco views``
-builds the ECO revision's views into ``build/mfta_eco/views/`` with the same names and checks. ``make handoff`` builds
-both and collects them with the run records in ``build/handoff/``, beside a list of their sha256 sums. The ECO revision is the
+Two revisions ship. The base revision truncates the drift update; the ECO revision rounds it and has the ``truncate``
+bit in ``CONTROL`` (Media flow timing analyzer interface, Drift rounding). ``make REVISION=eco views`` builds the ECO
+revision's views into ``build/mfta_eco/views/`` with the same names and checks. ``make handoff`` builds both and
+collects them with the run records in ``build/handoff/``, beside a list of their sha256 sums. The ECO revision is the
 base layout with the changed logic replaced in place, so the two share the outline, the pins, the supply straps, the
 macro placements and the clock tree. Their abstracts differ only in the antenna areas of some pins, whose wires the
-ECO's routing moved. The chip can take either revision's GDS, netlist, SPEF and timing models without other changes.
-The ECO revision's models give a ``clk`` tree delay of 2.366 ns (slow), 1.574 ns (typical) and 1.121 ns (fast), and
-its fast clock-to-output is 0.41 to 0.45 times the slow one (``make REVISION=eco views`` at commit ``84176f1``). The
-base's are 2.353, 1.545 and 1.097 ns. The tree's cells are the base's, but the router moves some of its nets by a few
-microns while it routes the ECO's nets. We traced this on the layouts of commit ``b795fd5``, before the spare gates,
-where the ECO revision's latest register (``write_data_q[13]`` of lane 1's first histogram engine) was clocked 23 ps
-later than the base's in a slow-corner timing report. Of that, 16 ps came from the trunk net ``clknet_2_0__f_clk``,
-which rose from 0.255 to 0.273 pF in extraction, being 5 um longer and having 27 fF more coupling to the new routes
-beside it. The other 7 ps came from the next two stages, whose nets gained 7 fF.
+ECO's routing moved. The chip can take either revision's GDS, netlist, SPEFs and timing models without other changes.
+The ECO revision's layout is being renewed, and its views and figures will follow that layout. The figures in these
+notes are the base revision's. On the release layouts, with the models written from the nominal SPEF, the ECO
+revision's ``clk`` tree delay was 13 ps later than the base's at the slow corner (2.366 against 2.353 ns, ``make
+REVISION=eco views`` at commit ``84176f1``). The tree's cells are the base's, but the router moves some of its nets by
+a few microns while it routes the ECO's nets. We traced this on the layouts of commit ``b795fd5``, before the spare
+gates, where the ECO revision's latest register (``write_data_q[13]`` of lane 1's first histogram engine) was clocked
+23 ps later than the base's in a slow-corner timing report. Of that, 16 ps came from the trunk net
+``clknet_2_0__f_clk``, which rose from 0.255 to 0.273 pF in extraction, being 5 um longer and having 27 fF more
+coupling to the new routes beside it. The other 7 ps came from the next two stages, whose nets gained 7 fF.
 
 Constraints for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both SDC files set their port delays from the mean clock arrival at the block's registers. They do this with
-``at_mean_arrival``, a procedure of the sign-off command that they source from ``/opt/signoff/sdc.tcl``. It returns
-``-clock CLOCK -reference_pin PIN`` for the register closest to the mean, so that the budgets follow the tree, and
-runs in OpenROAD and OpenSTA with one corner or several. Reading the files elsewhere needs that file at the same
-path. Where it is not installed, the two ``at_mean_arrival`` lines can be replaced by ``-clock clk -reference_pin``
-and ``-clock reg_clk -reference_pin`` with a register clock pin of the reader's choice, or by ``-clock clk`` and
-``-clock reg_clk`` alone, with the mean arrival from the table under Clocks added to every input delay and taken off
-every output delay. The files also expect ``::clock_tree_built`` to be set to 1 before they are read, which makes both
-clocks propagated. They name the block's own ports, so they serve timing runs of the block alone. The chip times the
-block through the models, under its own constraints.
+The project's constraints, which sign-off reads, set the port delays from the mean clock arrival at the block's
+registers through a procedure of the sign-off command that they source from its installation, and they make the
+clocks propagated only where a Tcl variable says that the tree is built. The hand-off files are generated from them on
+the final layout by ``flow/handoff_sdc.py`` and stand alone:
+
+- the register that the sign-off procedure picks for each clock is set once in the file (``clk_reference``,
+  ``reg_clk_reference``), and every port delay of that clock names it with ``-reference_pin``,
+- ``set_propagated_clock [all_clocks]`` is in the file,
+- nothing is sourced, and no variable has to be set before the file is read.
+
+Their first line says that they are generated, from which constraints and on which layout. The registers are picked in
+a session that reads the project's constraints as our flow reads them, after the slow and fast SPEF with both corners
+loaded, where the procedure takes the register nearest the mean at both corners. On the base layout both modes get
+the same registers (r024):
+
+=========== ================================================================ ==============================
+Clock       Reference register (clock pin)                                   Mean at registers, slow / fast
+=========== ================================================================ ==============================
+``clk``     ``gen_lane[2].u_lane.u_loop.flow_drift[29]$_DFFE_PN0P_/CLK``     2.359 / 0.981 ns
+``reg_clk`` ``u_reg_port.held_wdata[7]$_DFFE_PP_/CLK``                       0.942 / 0.381 ns
+=========== ================================================================ ==============================
+
+These means include the constraints' driver on each clock input (sg13g2_buf_4), which the models leave out, so they
+are 0.084 ns (``clk``) and 0.217 ns (``reg_clk``) later at the slow corner than the means under Clocks.
+
+``make check-handoff-sdc`` reads each hand-off file in a fresh session of the layout tool's timer on the hand-off's
+netlist and slow and fast SPEF, with the kit's libraries and LEF and nothing else. The sign-off command is installed on
+our machine, so that session refuses every file that the constraints source. It compares every port's worst setup and
+hold slack at both corners with the slack under the project's constraints, read as described above, and passes when
+they agree within 1 ps. In r024 they agreed exactly (to the 0.1 ps that the check prints) for the 580 timed port and
+corner pairs of the functional mode and the 576 of the shift mode. ``make check-handoff-sdc-fails`` passes only when
+the check rejects the functional constraints copied as they are, which source the sign-off procedure and leave the
+clocks ideal, and a hand-off file whose register port delays count from the ``reg_ack`` register, with which 87 ports
+moved by up to 66 ps.
+
+``make check-handoff-sdc-open`` runs the same check in OpenROAD's timer, which sign-off runs and which reads the
+netlist in place of our database. There the sign-off procedure picks its own register for ``clk`` (``flow_drift[31]``
+of the same lane, where the files name ``flow_drift[29]``), and the hand-off files still gave every port the slack of
+the project's constraints within 0.1 ps in both modes (r024). ``make check-handoff-sdc-open-fails`` runs the two
+failing cases there.
+
+Notes for timing the block with these files:
+
+- The two timers time an output delay with a reference pin differently. With the same file and parasitics, the layout
+  tool gives every output port 57 to 228 ps less setup and hold slack than OpenROAD at the slow corner and 27 to 107
+  ps less at the fast one, while the inputs agree within 1.1 ps (the two readings of the project's functional
+  constraints in r024). In a slow setup report of ``evt_valid``, which we ran by hand, the layout tool timed the clock
+  path to the reference register with early delays and a reconvergence credit of 0.104 ns, and OpenROAD with the late
+  delays and no credit. Sign-off's output slacks are OpenROAD's, so the figures of our layout tool are the more
+  pessimistic of the two.
+- Sign-off reads each corner in a session of its own, where the procedure picks the register nearest that corner's
+  mean. The register that serves both corners is off each corner's mean by a little, most for ``reg_clk``, which has
+  87 registers: ``u_reg_port.held_wdata[7]`` is 2.2 ps early at the slow corner and 2.5 ps late at the fast one
+  (measured once by hand in OpenROAD's timer with the procedure's own figures, r024). Port slacks under the hand-off
+  files can differ from sign-off's by that much.
+- The files name the block's own ports and registers, so they serve timing runs of the block alone. The chip times
+  the block through the models, under its own constraints.
 
 Pins
 ----
@@ -166,23 +336,23 @@ early enough that the block's registers see it together with the registers of th
 controller, because the record and event budgets count from the mean arrival at our registers. ``reg_clk`` is
 asynchronous to ``clk`` and needs no relation to it.
 
-The table gives the arrival after an ideal edge at the pin. The mean is taken at the rising-edge registers with the
-5% derates, midway between early and late, as the constraints take it. The tree delays are the models' clock tree
-paths at zero input slew.
+The table gives the arrival after an ideal edge at the pin, on each corner's own SPEF. The mean is taken at the
+rising-edge registers with the 5% derates, midway between early and late, as the constraints take it, in the session
+that writes the corner's model. The tree delays are the models' clock tree paths at zero input slew.
 
 =======  ==========================  ========================  ===========================  ======================
 Corner   ``clk`` mean at registers   ``clk`` tree, min / max   ``reg_clk`` mean at          ``reg_clk`` tree,
                                                                registers                    min / max
 =======  ==========================  ========================  ===========================  ======================
-slow     2.194 ns                    1.937 / 2.353 ns          0.705 ns                     0.641 / 0.764 ns
+slow     2.275 ns                    2.012 / 2.436 ns          0.725 ns                     0.658 / 0.790 ns
 typical  1.435 ns                    1.253 / 1.545 ns          0.470 ns                     0.424 / 0.518 ns
-fast     0.991 ns                    0.862 / 1.097 ns          0.328 ns                     0.296 / 0.367 ns
+fast     0.953 ns                    0.825 / 1.044 ns          0.318 ns                     0.287 / 0.353 ns
 =======  ==========================  ========================  ===========================  ======================
 
-On the layout built at ``ecb7e66``, the constraints' driver on ``clk`` (sg13g2_buf_4) added about 0.08 ns to the slow
-mean. The SRAM clock pins are not counted in the mean. They lead the flops by 0.24 ns at the slow corner on purpose,
-to give the SRAM read more time (the flow's final clock report). The slow model's minimum period of ``clk`` is
-7.433 ns against the 7.692 ns period.
+These sessions leave out the constraints' driver on the clock inputs, as the models do. With it, the slow means are
+0.084 ns (``clk``) and 0.217 ns (``reg_clk``) later (Constraints for the chip). The SRAM clock pins are not counted in
+the mean. They lead the flops by 0.24 ns at the slow corner on purpose, to give the SRAM read more time (the flow's
+final clock report). The slow model's minimum period of ``clk`` is 7.433 ns against the 7.692 ns period.
 
 Port budgets
 ------------
@@ -207,44 +377,44 @@ and data transition, clock-to-output at zero clock transition and 20 fF (``make 
      - ``clk``
      - 2.9 ns
      -
-     - setup 0.724 ns
-     - hold 0.749 ns
+     - setup 0.837 ns
+     - hold 0.726 ns
    * - ``rec_ready``
      - ``clk``
      -
      - 2.9 ns
-     - 3.650 ns
-     - 1.504 ns
+     - 3.832 ns
+     - 1.431 ns
    * - ``evt_valid``, ``evt_data``
      - ``clk``
      -
      - 3.8 ns
-     - 4.112 ns
-     - 1.313 ns
+     - 4.320 ns
+     - 1.258 ns
    * - ``evt_ready``
      - ``clk``
      - 3.8 ns
      -
      - setup 0.296 ns
-     - hold 0.528 ns
+     - hold 0.510 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 8 ns
      -
-     - setup 1.144 ns
-     - hold 0.209 ns
+     - setup 1.218 ns
+     - hold 0.201 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      -
      - 9 ns
-     - 3.083 ns
-     - 0.620 ns
+     - 3.275 ns
+     - 0.600 ns
    * - ``scan_in``, ``scan_out``
      - either
      - 30% of the period
      - 30% of the period
-     - setup 1.343 ns, output 3.635 ns
-     - hold 0.854 ns, output 1.025 ns
+     - setup 1.478 ns, output 3.772 ns
+     - hold 0.819 ns, output 0.973 ns
 
 Minimum delays are 0 at every port. Chains 14 and 15 and their scan ports belong to ``reg_clk``, the other chains to
 ``clk``.
@@ -305,8 +475,13 @@ analyzer, Targets and results). For integration the open points are:
 - The kit's extra DRC rules and its density rules were not run on the block, as at a release of this size. Density
   is the chip's to check after its own fill.
 - The static drop was analysed with ideal supplies at the block's TopMetal1 pins; the chip's grid adds its own share.
-- The timing models cover the functional mode only, and one extraction at nominal interconnect stands for all
-  corners.
+- The timing models cover the functional mode only.
+- The SPEFs carry a tenth of the kit's via resistance (Parasitics), so their net resistance is lower than in
+  sign-off's extraction.
+- The slow and fast SPEFs are the nominal extraction scaled as sign-off scales it, not extractions with minimum and
+  maximum rules. The kit's rules for the flow's extractor are nominal only. Its minimum and maximum rules are for
+  Magic, which we have not run on the block.
+- The hand-off files and models of the ECO revision are not yet built on its renewed layout.
 - The models have not been compared with flat timing of the block inside a chip.
 - Each lane has a cluster of spare gates beside its loop for metal-only changes (Media flow timing analyzer
   specification, Floorplan). Their inputs are tied low and their outputs are open.
