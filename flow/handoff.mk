@@ -141,11 +141,15 @@ check-handoff-sdc-fails: $(SDC_FUNC) $(VIEWS)/$(DESIGN)_func.sdc $(SDC_WORK)/fun
 # IN THE OPEN TIMER
 # The same check in OpenROAD's timer, which sign-off runs and which reads no database of ours: the project's
 # constraints on the hand-off's netlist, where the helper picks its own registers, against the hand-off files.
-# It takes some minutes a session, so make views leaves it out.
+# It takes some minutes a session, so make views leaves it out. The helper ranks the registers on this timer's
+# own arrivals and may pick another register near the mean than the files name (about 1 ps apart in hold slack on
+# the base layout), so the comparison allows 3 ps here.
 .PHONY: check-handoff-sdc-open check-handoff-sdc-open-fails
 OPEN_TIMER ?= openroad
+OPEN_TOLERANCE := 0.003
 open_timing = BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(SDC_FUNC) $(2) $(OPEN_TIMER) -exit -no_splash -threads $(VIEW_THREADS) $(1) > $(3) 2>&1
-read_alone_open = $(call open_timing,flow/sdc_slacks.tcl,$(call alone_settings,$(1),$(2),$(3).open.tsv),$(SDC_WORK)/$(2).log)
+read_alone_open = $(call open_timing,flow/sdc_slacks.tcl,$(call alone_settings,$(1),$(2),$(3).open.tsv) \
+    SLACK_TOLERANCE=$(OPEN_TOLERANCE),$(SDC_WORK)/$(2).log)
 
 $(SDC_WORK)/%.open.tsv: constraints/$(DESIGN)_%.sdc flow/sdc_slacks.tcl flow/settings.tcl $(VIEWS)/$(DESIGN).v $(VIEW_SPEFS)
 	@mkdir -p $(@D)

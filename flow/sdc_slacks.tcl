@@ -4,6 +4,7 @@ set reading $::env(SLACK_READING)
 set sdc $::env(SLACK_SDC)
 set table $::env(SLACK_TABLE)
 set tolerance 0.001                    ;# ns
+if {[info exists ::env(SLACK_TOLERANCE)]} { set tolerance $::env(SLACK_TOLERANCE) }
 
 set failures 0
 proc fail {text} {
@@ -161,7 +162,8 @@ if {$reading eq "standalone"} {
                 set largest [expr {max($largest, $difference)}]
                 if {$difference > $tolerance} { lappend differing [format "%s (%.4f, not %.4f ns)" [lindex $key 1] $alone $own] }
             }
-            puts [format "handoff sdc check: %s %s %s slacks within %.4f ns of the project's constraints" [file tail $sdc] $corner $check $largest]
+            puts [format "handoff sdc check: %s %s %s slacks within %.4f ns of the project's constraints (%.4f allowed)" \
+                [file tail $sdc] $corner $check $largest $tolerance]
             if {[llength $differing]} {
                 fail "[file tail $sdc]: [llength $differing] ports differ in $check slack at $corner, such as [lrange $differing 0 2]"
             }
