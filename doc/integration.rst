@@ -248,8 +248,9 @@ moved by up to 66 ps.
 ``make check-handoff-sdc-open`` runs the same check in OpenROAD's timer, which sign-off runs and which reads the
 netlist in place of our database. There the sign-off procedure picks its own register for ``clk`` (``flow_drift[31]``
 of the same lane, where the files name ``flow_drift[29]``), and the hand-off files still gave every port the slack of
-the project's constraints within 0.1 ps in both modes (r024). ``make check-handoff-sdc-open-fails`` runs the two
-failing cases there.
+the project's constraints within 0.1 ps in both modes (r024). That check allows 3 ps, because the procedure in that
+timer ranks the registers on its own arrivals and can pick another register near the mean than the files name.
+``make check-handoff-sdc-open-fails`` runs the two failing cases there.
 
 Notes for timing the block with these files:
 
