@@ -109,7 +109,8 @@ global_route: $(BUILD_DIR)/global_route.odb
 
 ifeq ($(REVISION),eco)
 # ECO
-# The patched sources, their synthesis, the changed registers' cones, and the script on the routed base.
+# The patched sources, their synthesis, the patch found by matching nets of the base and the new netlist, and
+# the script on the routed base.
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_APPLIED := $(ECO_SRC)/applied
 $(ECO_APPLIED): $(BASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.sh) design.json $(ECO_PATCHES)
@@ -124,16 +125,39 @@ $(ECO_APPLIED): $(BASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.sh) design.
 $(RTL_FILES) $(ECO_SRC)/design.json: $(ECO_APPLIED)
 eco-sources: $(ECO_APPLIED)
 
-ECO_CONES := $(BUILD_DIR)/eco/cones.tcl
-$(ECO_CONES): flow/eco_cones.py eco/endpoints.txt $(NETLIST)
+# The layout's patch is found against the routed base's netlist, and the netlist's against the base's
+# synthesized one. The new register is named once here.
+ECO_NEW_REGISTER := u_reg_core.truncate$$_DFFE_PN0P_
+eco_patch = python3 flow/eco_patch.py $(1) $(NETLIST) $(2) --liberty $(CHECK_LIBERTY) \
+    --new-register '$(ECO_NEW_REGISTER)' --skip 'port/scan_out\[\d+\]' $(3) > $(2:.tcl=.log) 2>&1
+ECO_PATCH := $(BUILD_DIR)/eco/patch.tcl
+ECO_PATCH_SYNTH := $(BUILD_DIR)/eco/patch_synth.tcl
+$(ECO_PATCH): flow/eco_patch.py $(NETLIST) $(BASE_DIR)/final/$(DESIGN).v
 	@mkdir -p $(@D)
-	python3 flow/eco_cones.py $(NETLIST) $@ --endpoints eco/endpoints.txt --lef $(KIT_CELL_LEF) $(KIT_SRAM_LEF)
+	@$(call eco_patch,$(BASE_DIR)/final/$(DESIGN).v,$@) || { tail -n 5 $(@:.tcl=.log); exit 1; }
+	@cat $(@:.tcl=.log)
+$(ECO_PATCH_SYNTH): flow/eco_patch.py $(NETLIST) $(BASE_DIR)/synth/$(DESIGN).v
+	@mkdir -p $(@D)
+	@$(call eco_patch,$(BASE_DIR)/synth/$(DESIGN).v,$@) || { tail -n 5 $(@:.tcl=.log); exit 1; }
+	@cat $(@:.tcl=.log)
+
+# The first cuts of the drift sum that the matching finds leave carries of the base adder unchanged, which the
+# word patterns show; with a single attempt the patch must be refused.
+.PHONY: eco-patch-fails
+eco-patch-fails: flow/eco_patch.py $(NETLIST) $(BASE_DIR)/synth/$(DESIGN).v
+	@mkdir -p $(BUILD_DIR)/eco/bad
+	@if $(call eco_patch,$(BASE_DIR)/synth/$(DESIGN).v,$(BUILD_DIR)/eco/bad/patch.tcl,--attempts 1); then \
+	    echo "the patch was taken with a single attempt"; exit 1; fi
+	@grep -q 'no passing cut in 1 attempts' $(BUILD_DIR)/eco/bad/patch.log && \
+	    grep 'endpoint pins wrong' $(BUILD_DIR)/eco/bad/patch.log && echo "the patch check refused the first cuts"
 
 $(BASE_DIR)/route.odb: FORCE
 	$(MAKE) REVISION=base route
+$(BASE_DIR)/final/$(DESIGN).v: FORCE
+	$(MAKE) REVISION=base final
 
 export ECO_BASE := $(BASE_DIR)
-$(SUMS)/eco: flow/eco.tcl flow/eco_edit.tcl $(FLOW) $(ECO_CONES) $(BASE_DIR)/route.odb FORCE
+$(SUMS)/eco: flow/eco.tcl flow/eco_edit.tcl $(FLOW) $(ECO_PATCH) $(BASE_DIR)/route.odb FORCE
 	$(call content_sum)
 $(BUILD_DIR)/eco_route.odb: $(SUMS)/eco
 	$(call layout_step,eco)
@@ -141,7 +165,7 @@ $(BUILD_DIR)/eco_route.odb: $(SUMS)/eco
 # The same change on the base's synthesized netlist, for the sign-off's equivalence with the layout
 ECO_NETLIST := $(BUILD_DIR)/eco/$(DESIGN).v
 $(BASE_DIR)/synth/$(DESIGN).v: $(BASE_DIR)/route.odb
-$(SUMS)/eco_netlist: flow/eco_netlist.tcl flow/eco_edit.tcl flow/settings.tcl $(ECO_CONES) $(BASE_DIR)/synth/$(DESIGN).v FORCE
+$(SUMS)/eco_netlist: flow/eco_netlist.tcl flow/eco_edit.tcl flow/settings.tcl $(ECO_PATCH_SYNTH) $(BASE_DIR)/synth/$(DESIGN).v FORCE
 	$(call content_sum)
 $(ECO_NETLIST): $(SUMS)/eco_netlist
 	$(call layout_step,eco_netlist)
@@ -220,7 +244,7 @@ include tools/checks.mk
     equiv equiv-layout equiv-fails
 checks: check-reset-x check-scan check-clocks equiv
 ifeq ($(REVISION),eco)
-checks: check-eco-frozen equiv-layout
+checks: check-eco-frozen equiv-layout equiv-patched
 endif
 
 # SIMULATION MODELS
@@ -327,6 +351,14 @@ equiv-layout: $(CHECKS)/scan/scan_netlist.v $(NETLIST)
 	$(call equivalence_setup,$<,$(CHECKS)/equiv_layout,scan)
 	@$(call equivalence_run,$(CHECKS)/equiv_layout)
 
+ifeq ($(REVISION),eco)
+# The base's synthesized netlist with the patch, which sign-off compares with the ECO layout
+.PHONY: equiv-patched
+equiv-patched: $(ECO_NETLIST)
+	$(call equivalence_setup,$<,$(CHECKS)/equiv_patched,)
+	@$(call equivalence_run,$(CHECKS)/equiv_patched)
+endif
+
 # The acknowledge flop of the synthesized netlist stuck; the proof must end in a difference, not in no answer.
 equiv-fails: $(NETLIST)
 	@mkdir -p $(CHECKS)/equiv_bad
@@ -341,7 +373,7 @@ ifeq ($(REVISION),eco)
 # FROZEN BASE
 # The ECO keeps the base's macro placements and scan order; the new register is the one flop added to a chain.
 .PHONY: check-eco-frozen check-eco-frozen-fails
-ECO_ADDED := u_reg_core.truncate$$_DFFE_PN0P_
+ECO_ADDED := $(ECO_NEW_REGISTER)
 BASE_CHAINS := $(BASE_DIR)/checks/scan/scan_chains.txt
 $(BASE_DIR)/checks/scan/scan_netlist.v: FORCE
 	$(MAKE) REVISION=base $@
@@ -398,7 +430,7 @@ ci: ci-function flow check-flow check-flow-fails early check-floorplan check-flo
 .PHONY: ci-eco ci-revision eco-bench
 ci-eco:
 	$(MAKE) REVISION=eco ci-revision
-ci-revision: eco-bench flow check-flow check-eco-frozen check-eco-frozen-fails check-scan
+ci-revision: eco-bench flow eco-patch-fails check-flow check-eco-frozen check-eco-frozen-fails check-scan
 eco-bench: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_eco_bench
 

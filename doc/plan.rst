@@ -427,25 +427,37 @@ still saturates the sum, so the saturation logic stands. ``truncate`` is one flo
 The layout change is a script on the routed base database (``make REVISION=eco``):
 
 1. The patched RTL is synthesized again with the base revision's settings. Register names match the base's.
-2. eco/endpoints.txt names the registers whose next state the patch changes: the 512 drift entries and 16 bypass bits of
-   each lane, bit 1 of the read data holder, and the new flop. flow/eco_cones.py copies their fan-in cones, back to
-   the registers that feed them, out of the new netlist.
-3. flow/eco.tcl removes the fill, holds every base cell where it stands and at its size, adds the new flop on the
-   clock leaf, reset and scan enable of ``freeze`` and after it in its scan chain, disconnects the changed registers'
-   data pins and removes the logic left without loads. It then adds the copied cones, places each new cell at the
-   mean of its connections, legalizes, repairs the new nets, routes the changed nets again and puts the fill back.
+2. flow/eco_patch.py finds the patch by matching nets of the base netlist and the new one. Both are simulated on
+   the same 4,096 weighted random values of every register and port. A net of the new netlist is changed if it lies
+   in the fan-out of the new flop, and an unchanged net is read from the base wherever a base net with the same
+   registers and ports in its fan-in carries the same values. A changed net that a base net matches with the new
+   flop held at 0 or 1 is a cut. The patch drives the earliest cuts with the new logic, and the base logic after
+   them stays. The patched base must give every register input and port of the new netlist on the same values, or
+   the cuts that feed a wrong one are dropped for later ones. The layout's patch is found against the routed base's
+   netlist and the patched netlist's against the base's synthesized one.
+3. flow/eco.tcl removes the fill, holds every base cell where it stands and at its size, and adds the new flop on the
+   clock leaf, reset and scan enable of ``freeze`` and after it in its scan chain. It disconnects each cut net from
+   its old driver, adds the patch cells and removes the logic left without loads, antenna diodes included. Each new
+   cell is placed at the mean of its connections, and the stage legalizes, repairs the new nets, routes the changed
+   nets again and puts the fill back.
 4. flow/eco_fix.tcl extracts the routed wires and repairs the misses that they show, then routes the nets that the
    repair changed. The repair of step 3 works on placement estimates, and one new net that legalization had
    stretched to 307 fF made the first sign-off run miss by 7 ps (run r014). Each corner reads the extraction with
-   its capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast one). The repair works on
-   the new cells and buffers first. The combinational base cells of the paths that then stay under the setup margin
-   are freed to be resized and legalized, within the bound on changed base cells below. On the layout with the
-   spare gates, new loads on a register output and rerouted base nets had slowed a register read path of base cells
-   alone past its slack (run r017).
+   its capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast one) and with the kit's via
+   resistance. The repair works on the new cells and buffers first. The combinational base cells of the paths that
+   then stay under the setup margin are freed to be resized and legalized, within the bound on changed base cells
+   below. On the layout with the spare gates, new loads on a register output and rerouted base nets had slowed a
+   register read path of base cells alone past its slack (run r017).
 5. flow/eco_netlist.tcl makes the same change on the base's synthesized netlist. The sign-off's equivalence
    compares the ECO layout with this netlist, whose unchanged logic has the structure of the base layout's. Against
    the resynthesized netlist, one bit of a rate converter's multiplier stayed undecided.
 
+For the rounding the patch cuts each lane's drift sum at two nets, its lowest sum bit and the carry out of it, so
+the base's shifter, adder, saturation and the write fan-out into the 32 entries stay. A third cut takes bit 1 of
+the read data holder. Until run r019 the patch replaced the changed registers' whole fan-in cones instead, which
+removed 2,851 base cells and routed 11,111 nets again for a one-bit rounding term.
+
 The macros, the clock tree and the base's scan order stay as they were. The requirement of at most 2% of the base's
-cells moved or resized (2,632 of the 131,624 placed cells of the layout with spare gates, fill aside) stands as a goal
-of the ECO's sign-off configuration, and our own check holds the macro placements and the scan order to the base.
+cells changed (2,632 of the 131,624 placed cells of the layout with spare gates, fill aside) stands as a goal of the
+ECO's sign-off configuration, which counts moved, resized and removed base cells. Our own check holds the macro
+placements and the scan order to the base.

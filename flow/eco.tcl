@@ -13,7 +13,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 
 # CHANGE
 # The cones of the changed registers, copied from the resynthesized netlist
-source $build_dir/eco/cones.tcl
+source $build_dir/eco/patch.tcl
 set eco_new_register {u_reg_core.truncate$_DFFE_PN0P_}
 set eco_new_master sg13g2_sdfrbpq_1
 set eco_twin {u_reg_core.freeze$_DFFE_PN0P_}
@@ -82,7 +82,7 @@ set touched [list [$scan_net getName] [$new_q getName]]
 foreach pin {CLK RESET_B SCE} { lappend touched [[[$twin findITerm $pin] getNet] getName] }
 
 # ENDPOINTS AND CONES
-set new_cells [apply_cones]
+set new_cells [apply_patch]
 set touched [lsort -unique $touched]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setDoNotTouch 1 }

@@ -24,14 +24,22 @@ proc sweep {nets} {
         if {[$net getBTerms] ne ""} continue
         set loads 0
         set driver ""
+        set diodes {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+                lappend diodes [$iterm getInst]
+            } else {
+                incr loads
+            }
         }
         if {$loads} {
             lappend touched [$net getName]
             continue
         }
         if {$driver eq ""} {
+            foreach diode $diodes { odb::dbInst_destroy $diode }
             odb::dbNet_destroy $net
             continue
         }
@@ -54,6 +62,7 @@ proc sweep {nets} {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
         }
         odb::dbInst_destroy $driver
+        foreach diode $diodes { odb::dbInst_destroy $diode }
         odb::dbNet_destroy $net
         incr removed
         foreach input $inputs {
@@ -77,29 +86,53 @@ proc eco_net {reference} {
             if {![dict exists $registers $register]} { error "eco: cone input $register is not in the base" }
             return [[[dict get $registers $register] findITerm [string range $name $colon+1 end]] getNet]
         }
+        b {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "eco: base net $name is missing" }
+            return $net
+        }
+        p {
+            set port [$block findBTerm $name]
+            if {$port eq "NULL"} { error "eco: port $name is missing" }
+            return [$port getNet]
+        }
         default { error "eco: cone input $reference is not handled" }
     }
 }
 
-# The changed registers leave their old data nets, the logic left without loads is removed, and the copied
-# cones are added and connected to the registers at their edges.
-proc apply_cones {} {
-    global block db registers eco_cells eco_endpoints touched new_nets
-    set old_nets {}
-    foreach endpoint $eco_endpoints {
-        lassign $endpoint name pin -
-        if {![dict exists $registers $name]} { error "eco: no register $name in the base" }
-        set iterm [[dict get $registers $name] findITerm $pin]
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-            $iterm disconnect
-            lappend old_nets $net
+proc output_pin {master pin} {
+    return [expr {[[$master findMTerm $pin] getIoType] eq "OUTPUT"}]
+}
+
+# The patch drives each cut base net in place of its old driver, whose logic is then swept as far as nothing
+# else reads it. The base logic after the cuts stays as it is.
+proc apply_patch {} {
+    global block db registers eco_cells eco_drives eco_new_pins touched new_nets
+    set new_nets [dict create]
+    set cuts {}
+    foreach cell $eco_cells {
+        lassign $cell name master pins
+        foreach {pin reference} $pins {
+            if {[output_pin [$db findMaster $master] $pin] && [string index $reference 0] eq "b"} {
+                lappend cuts [string range $reference 2 end]
+            }
         }
     }
-    set removed [sweep [lsort -unique $old_nets]]
-    puts "eco: $removed cells of the old cones removed"
+    foreach drive $eco_drives { lappend cuts [lindex $drive 2] }
+    set old_drivers {}
+    foreach name $cuts {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: cut net $name is missing" }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { error "eco: cut net $name has no driver" }
+        $driver disconnect
+        lappend old_drivers [$driver getInst]
+        lappend touched $name
+    }
 
-    set new_nets [dict create]
     set new_cells {}
     foreach cell $eco_cells {
         lassign $cell name master pins
@@ -107,14 +140,37 @@ proc apply_cones {} {
         foreach {pin reference} $pins {
             set net [eco_net $reference]
             [$inst findITerm $pin] connect $net
-            if {[string index $reference 0] eq "q"} { lappend touched [$net getName] }
+            if {[string index $reference 0] in {q b p}} { lappend touched [$net getName] }
         }
         lappend new_cells $inst
     }
-    foreach endpoint $eco_endpoints {
-        lassign $endpoint name pin reference
-        [[dict get $registers $name] findITerm $pin] connect [eco_net $reference]
+    foreach drive $eco_drives {
+        lassign $drive name master root pin source
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        [$inst findITerm A] connect [eco_net $source]
+        [$inst findITerm $pin] connect [$block findNet $root]
+        lappend new_cells $inst
     }
-    puts "eco: [llength $new_cells] cone cells added"
+    foreach item $eco_new_pins {
+        lassign $item register pin reference
+        set net [eco_net $reference]
+        [[dict get $registers $register] findITerm $pin] connect $net
+        lappend touched [$net getName]
+    }
+
+    set removed 0
+    foreach inst [lsort -unique $old_drivers] {
+        set inputs {}
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            if {[$iterm isOutputSignal]} { set used 1 } elseif {[$iterm isInputSignal]} { lappend inputs [$iterm getNet] }
+        }
+        if {$used} continue
+        odb::dbInst_destroy $inst
+        incr removed
+        incr removed [sweep [lsort -unique $inputs]]
+    }
+    puts "eco: $removed base cells removed, [llength $new_cells] patch cells added"
     return $new_cells
 }

@@ -16,6 +16,11 @@ set reports $build_dir/reports
 # EXTRACTED TIMING
 # The ECO stage repaired on placement estimates. Here the routed wires are extracted, and the misses that they
 # show are repaired on the new cells and buffers alone: every base cell stays held where it is and at its size.
+# The platform's RC script gives the vias a tenth of the resistance that the kit's technology LEF gives,
+# which sign-off's extraction reads. The extraction takes the kit's values.
+foreach {layer resistance} {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.0040 TopVia2 0.0022} {
+    set_layer_rc -via $layer -resistance $resistance
+}
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/eco/extracted.spef
 

@@ -10,7 +10,7 @@ link_design $design
 # The base's synthesized netlist with the same change as the layout: the new flop beside freeze, the changed
 # registers' old logic removed and the copied cones added. Its unchanged logic keeps the structure of the base
 # layout's, which the equivalence of the ECO layout with this netlist rests on.
-source $build_dir/eco/cones.tcl
+source $build_dir/eco/patch_synth.tcl
 source flow/eco_edit.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -25,5 +25,5 @@ foreach pin {CLK RESET_B} {
 [$new_register findITerm Q] connect [odb::dbNet_create $block {u_reg_core.truncate}]
 dict set registers [plain_name [$new_register getName]] $new_register
 
-apply_cones
+apply_patch
 write_verilog $build_dir/eco/$design.v

@@ -22,6 +22,11 @@ check_antennas -report_file $reports/final_antenna.rpt
 check_placement
 
 # EXTRACTED TIMING
+# The platform's RC script gives the vias a tenth of the resistance that the kit's technology LEF gives,
+# which sign-off's extraction reads. The extraction takes the kit's values.
+foreach {layer resistance} {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.0040 TopVia2 0.0022} {
+    set_layer_rc -via $layer -resistance $resistance
+}
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final/$design.spef
 read_spef $final/$design.spef
