@@ -8,8 +8,8 @@ left to the chip. The function and the ports are given in the Media flow timing 
 flow timing analyzer interface. These notes cover what the chip needs to place, power, clock and time the block.
 
 Figures in these notes come from ``make views``, ``make check-handoff-sdc-open`` and ``make model-figures`` in run r024,
-the hand-off views of the base layout at commit ``98b5b78``, which is the layout of sign-off run r018, unless a figure
-names another run.
+the hand-off views of the base layout at commit ``21771d9``. That is the routed layout of sign-off run r018, extracted
+again with the kit's via resistance. A figure that names another run comes from that run.
 
 Views
 -----
@@ -55,10 +55,10 @@ compares the totals of the first 1,000 nets of each file with the typical one's 
 
 The SPEFs are the flow's extraction. Sign-off extracts the layout again with the same rules. On five port nets that
 we compared (``clk``, ``rec_valid``, ``rec_ready``, ``evt_valid`` and ``reg_ack``), the flow's totals came out 1 to 9%
-above those of sign-off's extraction in run r018. We have not compared the whole files. The via resistance in the
-SPEFs is also the flow's, which is low: the settings for the placement estimates, which the flow reads before it
-extracts, leave 2.0 ohm on Via1 to Via4 and 0.4 ohm on TopVia1, where the kit's technology LEF and sign-off give 20 and
-4 ohm (run r021). The hand-off SPEFs will take the kit's values once the flow extracts with them.
+above those of sign-off's extraction in run r018. We have not compared the whole files. Since commit ``6a2f7f6`` the
+flow extracts with the kit's via resistance (20 ohm on Via1 to Via4 and 4 ohm on TopVia1, as sign-off sets it). Before
+it, the settings for the placement estimates left a tenth of that in the extraction (run r021), and so in the SPEF of
+the release's hand-off.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -72,8 +72,9 @@ so that the model does not rest on that.
 
 The models of the release (r018, r019) were all written from the nominal SPEF. Written from the scaled SPEFs, the slow
 model is later and the fast model earlier, as the tables show for the figures of the port budgets below. They compare
-the models of r024 with those that ``make views`` wrote from the nominal SPEF of the same layout before the change
-(commit ``2894741``), with ``make model-figures MODEL_COMPARE=FOLDER``. The typical model is unchanged.
+the models of r024 with models that ``flow/views.tcl`` wrote from the nominal SPEF of the same extraction, as ``make
+views`` did before (commit ``2894741``), which we wrote once beside the views (``make model-figures
+MODEL_COMPARE=FOLDER``). The typical model is written from the nominal SPEF in both.
 
 .. list-table::
    :header-rows: 1
@@ -84,41 +85,41 @@ the models of r024 with those that ``make views`` wrote from the nominal SPEF of
      - Slow, own SPEF
      - Change
    * - ``clk`` tree, max
-     - 2.353 ns
      - 2.436 ns
-     - +0.084 ns
+     - 2.526 ns
+     - +0.090 ns
    * - ``rec_ready`` clock-to-output, latest
-     - 3.650 ns
-     - 3.832 ns
-     - +0.182 ns
+     - 3.748 ns
+     - 3.933 ns
+     - +0.186 ns
    * - ``evt_valid``, ``evt_data`` clock-to-output, latest
-     - 4.112 ns
-     - 4.320 ns
-     - +0.209 ns
+     - 4.195 ns
+     - 4.407 ns
+     - +0.212 ns
    * - ``reg_ack``, ``reg_rdata`` clock-to-output, latest
-     - 3.083 ns
-     - 3.275 ns
-     - +0.193 ns
+     - 3.157 ns
+     - 3.353 ns
+     - +0.196 ns
    * - ``scan_out`` clock-to-output, latest
-     - 3.635 ns
-     - 3.772 ns
-     - +0.137 ns
+     - 3.704 ns
+     - 3.843 ns
+     - +0.140 ns
    * - ``rec_valid``, ``rec_data`` setup
-     - 0.724 ns
-     - 0.837 ns
-     - +0.113 ns
+     - 0.651 ns
+     - 0.762 ns
+     - +0.110 ns
    * - ``evt_ready`` setup
-     - 0.296 ns
-     - 0.296 ns
-     - 0.000 ns
+     - 0.226 ns
+     - 0.223 ns
+     - -0.002 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` setup
-     - 1.144 ns
-     - 1.218 ns
-     - +0.074 ns
+     - 1.118 ns
+     - 1.189 ns
+     - +0.072 ns
    * - ``scan_in`` setup
-     - 1.343 ns
-     - 1.478 ns
-     - +0.135 ns
+     - 1.321 ns
+     - 1.455 ns
+     - +0.134 ns
 
 .. list-table::
    :header-rows: 1
@@ -129,45 +130,46 @@ the models of r024 with those that ``make views`` wrote from the nominal SPEF of
      - Fast, own SPEF
      - Change
    * - ``clk`` tree, max
-     - 1.097 ns
-     - 1.044 ns
-     - -0.054 ns
+     - 1.216 ns
+     - 1.156 ns
+     - -0.061 ns
    * - ``rec_ready`` clock-to-output, earliest
-     - 1.504 ns
-     - 1.431 ns
-     - -0.073 ns
+     - 1.609 ns
+     - 1.530 ns
+     - -0.079 ns
    * - ``evt_valid``, ``evt_data`` clock-to-output, earliest
-     - 1.313 ns
-     - 1.258 ns
-     - -0.055 ns
+     - 1.399 ns
+     - 1.340 ns
+     - -0.059 ns
    * - ``reg_ack``, ``reg_rdata`` clock-to-output, earliest
-     - 0.620 ns
-     - 0.600 ns
-     - -0.020 ns
+     - 0.654 ns
+     - 0.631 ns
+     - -0.023 ns
    * - ``scan_out`` clock-to-output, earliest
-     - 1.025 ns
-     - 0.973 ns
-     - -0.052 ns
+     - 1.079 ns
+     - 1.022 ns
+     - -0.057 ns
    * - ``rec_valid``, ``rec_data`` setup
-     - 0.172 ns
-     - 0.137 ns
-     - -0.035 ns
+     - 0.091 ns
+     - 0.060 ns
+     - -0.031 ns
    * - ``evt_ready`` setup
-     - 0.078 ns
-     - 0.081 ns
-     - +0.003 ns
+     - -0.011 ns
+     - -0.002 ns
+     - +0.010 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` setup
-     - 0.426 ns
-     - 0.400 ns
-     - -0.025 ns
+     - 0.397 ns
+     - 0.375 ns
+     - -0.022 ns
    * - ``scan_in`` setup
-     - 0.496 ns
-     - 0.445 ns
-     - -0.051 ns
+     - 0.471 ns
+     - 0.422 ns
+     - -0.049 ns
 
-The latest clock-to-output of the fast model moved by -0.058 to -0.089 ns in the same way. The slow clock-to-output
-figures moved by 0.14 to 0.21 ns, of which the later clock tree gives about 0.08 ns. A chip timed with the release's
-slow model therefore saw up to 0.21 ns more margin on the block's outputs than sign-off's scaling leaves.
+The latest clock-to-output of the fast model moved by -0.064 to -0.096 ns in the same way. The slow clock-to-output
+figures moved by 0.14 to 0.21 ns, of which the later clock tree gives about 0.09 ns. A chip timed with a slow
+model written from the nominal SPEF therefore saw up to 0.21 ns more margin on the block's outputs than sign-off's
+scaling leaves.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -175,15 +177,14 @@ Checks of the views
 The view check reads the abstract with the kit's technology LEF and each model with ``read_liberty``. It checks that
 the abstract and every model have exactly the netlist's ports, that the supply pins lie on TopMetal1 alone, that
 Metal1 to TopMetal1 are obstructed and TopMetal2 is not, that every connected input pin has an antenna gate area and
-every connected output pin a diffusion area, and that every port has an arc, except ``scan_en`` and
-``scan_mode`` (constant in the functional mode) and the ports that the netlist leaves unconnected, which are
-``rec_data[7:1]`` (unused flags, Media flow timing analyzer interface, Record interface). It also checks each model's
-nominal voltage and temperature against its corner, that at the fast corner every output's clock-to-output and
-each clock's tree delay are below the slow corner's, with the typical clock-to-output between them, and each SPEF's
-scale against the typical one. The fast outputs came out at 0.36 to 0.42 times the slow ones (0.41 to 0.45 with the
-nominal SPEF). ``make check-views-fails`` runs the check on a fast model that carries the slow delays, on the nominal
-SPEF handed off as the fast one, and on an abstract without its ``VDD`` pin and antenna figures, and passes only when
-all four faults are reported.
+every connected output pin a diffusion area, and that every port has an arc, except ``scan_en`` and ``scan_mode``
+(constant in the functional mode) and the ports that the netlist leaves unconnected, which are ``rec_data[7:1]``
+(unused flags, Media flow timing analyzer interface, Record interface). It also checks each model's nominal voltage
+and temperature against its corner, that at the fast corner every output's clock-to-output and each clock's tree delay
+are below the slow corner's, with the typical clock-to-output between them, and each SPEF's scale against the typical
+one. The fast outputs came out at 0.37 to 0.44 times the slow ones. ``make check-views-fails`` runs the check on a
+fast model that carries the slow delays, on the nominal SPEF handed off as the fast one, and on an abstract without
+its ``VDD`` pin and antenna figures, and passes only when all four faults are reported.
 
 The GDS and the netlist are copies of what the flow wrote. The GDS is not read again here.
 
@@ -228,12 +229,12 @@ the same registers (r024):
 =========== ================================================================ ==============================
 Clock       Reference register (clock pin)                                   Mean at registers, slow / fast
 =========== ================================================================ ==============================
-``clk``     ``gen_lane[2].u_lane.u_loop.flow_drift[29]$_DFFE_PN0P_/CLK``     2.359 / 0.981 ns
-``reg_clk`` ``u_reg_port.held_wdata[7]$_DFFE_PP_/CLK``                       0.942 / 0.381 ns
+``clk``     ``gen_lane[1].u_lane.u_issue.flow_last[677]$_DFFE_PN0P_/CLK``    2.444 / 1.077 ns
+``reg_clk`` ``u_reg_port.held_wdata[7]$_DFFE_PP_/CLK``                       0.970 / 0.411 ns
 =========== ================================================================ ==============================
 
 These means include the constraints' driver on each clock input (sg13g2_buf_4), which the models leave out, so they
-are 0.084 ns (``clk``) and 0.217 ns (``reg_clk``) later at the slow corner than the means under Clocks.
+are 0.083 ns (``clk``) and 0.207 ns (``reg_clk``) later at the slow corner than the means under Clocks.
 
 ``make check-handoff-sdc`` reads each hand-off file in a fresh session of the layout tool's timer on the hand-off's
 netlist and slow and fast SPEF, with the kit's libraries and LEF and nothing else. The sign-off command is installed on
@@ -243,27 +244,28 @@ they agree within 1 ps. In r024 they agreed exactly (to the 0.1 ps that the chec
 corner pairs of the functional mode and the 576 of the shift mode. ``make check-handoff-sdc-fails`` passes only when
 the check rejects the functional constraints copied as they are, which source the sign-off procedure and leave the
 clocks ideal, and a hand-off file whose register port delays count from the ``reg_ack`` register, with which 87 ports
-moved by up to 66 ps.
+moved by up to 61 ps.
 
 ``make check-handoff-sdc-open`` runs the same check in OpenROAD's timer, which sign-off runs and which reads the
-netlist in place of our database. There the sign-off procedure picks its own register for ``clk`` (``flow_drift[31]``
-of the same lane, where the files name ``flow_drift[29]``), and the hand-off files still gave every port the slack of
-the project's constraints within 0.1 ps in both modes (r024). That check allows 3 ps, because the procedure in that
-timer ranks the registers on its own arrivals and can pick another register near the mean than the files name.
+netlist in place of our database. There the sign-off procedure picks another register for ``clk``
+(``u_loop.flow_phase[1154]`` of the same lane), and the hand-off files gave every port the slack of the project's
+constraints within 1.1 ps in both modes, the most in hold slack at the slow corner (r024). That check allows 3 ps,
+because the procedure in that timer ranks the registers on its own arrivals and can pick another register near the
+mean than the files name.
 ``make check-handoff-sdc-open-fails`` runs the two failing cases there.
 
 Notes for timing the block with these files:
 
 - The two timers time an output delay with a reference pin differently. With the same file and parasitics, the layout
-  tool gives every output port 57 to 228 ps less setup and hold slack than OpenROAD at the slow corner and 27 to 107
-  ps less at the fast one, while the inputs agree within 1.1 ps (the two readings of the project's functional
+  tool gives every output port 58 to 242 ps less setup and hold slack than OpenROAD at the slow corner and 28 to 121
+  ps less at the fast one, while the inputs agree within 1.7 ps (the two readings of the project's functional
   constraints in r024). In a slow setup report of ``evt_valid``, which we ran by hand, the layout tool timed the clock
-  path to the reference register with early delays and a reconvergence credit of 0.104 ns, and OpenROAD with the late
+  path to the reference register with early delays and a reconvergence credit of 0.078 ns, and OpenROAD with the late
   delays and no credit. Sign-off's output slacks are OpenROAD's, so the figures of our layout tool are the more
   pessimistic of the two.
 - Sign-off reads each corner in a session of its own, where the procedure picks the register nearest that corner's
   mean. The register that serves both corners is off each corner's mean by a little, most for ``reg_clk``, which has
-  87 registers: ``u_reg_port.held_wdata[7]`` is 2.2 ps early at the slow corner and 2.5 ps late at the fast one
+  87 registers: ``u_reg_port.held_wdata[7]`` is 1.3 ps early at the slow corner and 2.9 ps late at the fast one
   (measured once by hand in OpenROAD's timer with the procedure's own figures, r024). Port slacks under the hand-off
   files can differ from sign-off's by that much.
 - The files name the block's own ports and registers, so they serve timing runs of the block alone. The chip times
@@ -345,15 +347,16 @@ that writes the corner's model. The tree delays are the models' clock tree paths
 Corner   ``clk`` mean at registers   ``clk`` tree, min / max   ``reg_clk`` mean at          ``reg_clk`` tree,
                                                                registers                    min / max
 =======  ==========================  ========================  ===========================  ======================
-slow     2.275 ns                    2.012 / 2.436 ns          0.725 ns                     0.658 / 0.790 ns
-typical  1.435 ns                    1.253 / 1.545 ns          0.470 ns                     0.424 / 0.518 ns
-fast     0.953 ns                    0.825 / 1.044 ns          0.318 ns                     0.287 / 0.353 ns
+slow     2.361 ns                    2.083 / 2.526 ns          0.763 ns                     0.693 / 0.837 ns
+typical  1.530 ns                    1.328 / 1.658 ns          0.509 ns                     0.459 / 0.566 ns
+fast     1.050 ns                    0.906 / 1.156 ns          0.353 ns                     0.319 / 0.398 ns
 =======  ==========================  ========================  ===========================  ======================
 
 These sessions leave out the constraints' driver on the clock inputs, as the models do. With it, the slow means are
-0.084 ns (``clk``) and 0.217 ns (``reg_clk``) later (Constraints for the chip). The SRAM clock pins are not counted in
-the mean. They lead the flops by 0.24 ns at the slow corner on purpose, to give the SRAM read more time (the flow's
-final clock report). The slow model's minimum period of ``clk`` is 7.433 ns against the 7.692 ns period.
+0.083 ns (``clk``) and 0.207 ns (``reg_clk``) later (Constraints for the chip). The SRAM clock pins are not counted in
+the mean. They lead their capture flops by 0.17 to 0.24 ns at the slow corner on purpose, to give the SRAM read more
+time (the flow's final SRAM clock report). The slow model's minimum period of ``clk`` is 7.443 ns against the 7.692 ns
+period.
 
 Port budgets
 ------------
@@ -378,44 +381,44 @@ and data transition, clock-to-output at zero clock transition and 20 fF (``make 
      - ``clk``
      - 2.9 ns
      -
-     - setup 0.837 ns
-     - hold 0.726 ns
+     - setup 0.762 ns
+     - hold 0.819 ns
    * - ``rec_ready``
      - ``clk``
      -
      - 2.9 ns
-     - 3.832 ns
-     - 1.431 ns
+     - 3.933 ns
+     - 1.530 ns
    * - ``evt_valid``, ``evt_data``
      - ``clk``
      -
      - 3.8 ns
-     - 4.320 ns
-     - 1.258 ns
+     - 4.407 ns
+     - 1.340 ns
    * - ``evt_ready``
      - ``clk``
      - 3.8 ns
      -
-     - setup 0.296 ns
-     - hold 0.510 ns
+     - setup 0.223 ns
+     - hold 0.604 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 8 ns
      -
-     - setup 1.218 ns
-     - hold 0.201 ns
+     - setup 1.189 ns
+     - hold 0.241 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      -
      - 9 ns
-     - 3.275 ns
-     - 0.600 ns
+     - 3.353 ns
+     - 0.631 ns
    * - ``scan_in``, ``scan_out``
      - either
      - 30% of the period
      - 30% of the period
-     - setup 1.478 ns, output 3.772 ns
-     - hold 0.819 ns, output 0.973 ns
+     - setup 1.455 ns, output 3.843 ns
+     - hold 0.904 ns, output 1.022 ns
 
 Minimum delays are 0 at every port. Chains 14 and 15 and their scan ports belong to ``reg_clk``, the other chains to
 ``clk``.
@@ -477,8 +480,6 @@ analyzer, Targets and results). For integration the open points are:
   is the chip's to check after its own fill.
 - The static drop was analysed with ideal supplies at the block's TopMetal1 pins; the chip's grid adds its own share.
 - The timing models cover the functional mode only.
-- The SPEFs carry a tenth of the kit's via resistance (Parasitics), so their net resistance is lower than in
-  sign-off's extraction.
 - The slow and fast SPEFs are the nominal extraction scaled as sign-off scales it, not extractions with minimum and
   maximum rules. The kit's rules for the flow's extractor are nominal only. Its minimum and maximum rules are for
   Magic, which we have not run on the block.
