@@ -20,8 +20,9 @@ read-ahead    ``l1_phase_read`` and ``l1_drift_read``, behind the 32:1 mux   80
 
 The read-ahead lies outside the two-cycle recursion, since it reads entries written two frames earlier. It keeps
 over 0.96 ns at every stage of the base and over 0.86 ns in the ECO. A lane's L2 side below is the worse of its
-updates and its write enables. The write enables keep over 3.8 ns at every stage after synthesis, because the
-entries load through inferred clock gates since run r005, so the L2 side is always set by an update.
+updates and its write enables. The write enables keep over 3.8 ns at every stage of the base after synthesis and
+over 3.6 ns in the ECO, because the entries load through inferred clock gates since run r005, so the L2 side is
+always set by an update.
 
 The target reads the databases where they are and builds none of them. It fails on a missing database, on a group
 with no timed path, on a stage without a line for every lane and group, and on a sign-off run that was not made on
@@ -29,14 +30,28 @@ the final layout that it reads. ``make loop-slack-fails`` shows the last three f
 matches no register, on a stage with lane 1's write enables cut out, and on a sign-off report with another layout
 digest.
 
+The first reading of this run, at commit ``33c5ac1``, timed the layouts that r018 and r019 signed off. We read both
+revisions again at commit ``16554c6`` (``make loop-slack`` and ``make REVISION=eco loop-slack``, the target
+unchanged) after two changes of commit ``6a2f7f6``:
+
+- The ECO revision was rebuilt with a patch that cuts each lane's drift sum at its lowest bit. Run r023 signed it
+  off at commit ``724024d``.
+- The flow's final extraction takes the kit's via resistance, where it had a tenth of it. The base layout is still
+  the one that r018 signed off (the target found r018's digest of the final DEF unchanged), but its final
+  extraction was taken again.
+
+The figures below are from the second reading unless a run is named. The first reading's ECO figures are kept as
+history.
+
 Base revision, stage by stage
 -----------------------------
 
-All figures are from this run on the databases of the layout that r018 signed off (commit ``91fd11a``'s flow).
+The stages up to global routes are the databases of the layout that r018 signed off (commit ``91fd11a``'s flow).
 Synthesis is timed with ideal clocks and without wires, on the present synthesized netlist, which has r005's
 103,168 cells. The flow's own estimates follow (placement, clock tree, global routes), then the final layout with
-the flow's nominal extraction and with the sign-off's extraction (capacitance times 1.12), and last the
-sign-off's own timing table of run r018. Lanes 0, 1 and 2 are given in that order.
+the flow's extraction and with the sign-off's extraction (capacitance times 1.12), and last the sign-off's own
+timing table of run r018. Lanes 0, 1 and 2 are given in that order. Only the row of the flow's extraction differs
+from the first reading.
 
 ==================== ======================= ======================= =======================
 Stage                L1 side (ns)            L2 side (ns)            drift update (ns)
@@ -45,7 +60,7 @@ synthesis            +1.826 +1.970 +1.878    +1.537 +2.067 +1.718    +1.537 +2.0
 placement            +0.460 +0.435 +0.490    +1.104 +1.278 +1.201    +1.592 +1.674 +1.383
 clock tree           +0.370 +0.119 +0.294    +0.662 +1.035 +0.434    +1.246 +1.216 +1.117
 global routes        +0.708 +0.476 +0.673    +0.983 +0.930 +0.891    +1.037 +1.825 +1.461
-final, flow's RC     +0.616 +0.461 +0.560    +0.935 +1.148 +0.901    +1.046 +1.780 +1.223
+final, flow's RC     +0.613 +0.450 +0.561    +0.912 +1.114 +0.884    +1.026 +1.746 +1.186
 final, sign-off RC   +0.581 +0.404 +0.481    +0.825 +1.065 +0.798    +0.973 +1.650 +1.058
 sign-off r018        +0.866 +0.703 +0.716    +1.063 +1.326 +1.039    +1.209 +1.866 +1.283
 ==================== ======================= ======================= =======================
@@ -63,14 +78,20 @@ ideal timing above reads +1.970 ns. Neither knows the scan flops' setup or the t
 - Global routes. The repair on the routes takes the L1 sides back to +0.48 ns and more. The spare gates join
   after it with every other cell held (run r016).
 - Final layout. Extraction costs up to 0.11 ns on the L1 side. With the sign-off's scaled capacitance the
-  layout's timer reads 0.04 to 0.17 ns less again.
+  layout's timer reads 0.03 to 0.13 ns less again.
+
+With a tenth of the via resistance the first reading gave the final layout +0.616, +0.461 and +0.560 ns on the L1
+side, +0.935, +1.148 and +0.901 ns on the L2 side and +1.046, +1.780 and +1.223 ns at the drift update. The kit's
+via resistance costs the loop up to 37 ps (lane 2's drift update) and the L1 side up to 11 ps. It narrows the
+step from the flow's extraction to the sign-off's, which was 0.04 to 0.17 ns.
 
 The sign-off's own table reads every loop group 0.22 to 0.30 ns higher than the layout's timer does on the same
 extraction, though the block's worst path (an SRAM read) differs by 0.031 ns (+0.298 against +0.267). On the path
 below the layout's timer has a launch clock of 2.550 ns, a capture clock of 2.271 ns with 0.179 ns of reconvergence
-pessimism taken back, and 6.20 ns of logic in 35 cells, for +0.404 ns. OpenROAD's timer, given the final DEF, our
-constraints and the sign-off's extraction, reads the same path at +0.404 ns and the SRAM read at +0.269 ns, so the
-gap does not come from the layout's timer. We have not found its cause.
+pessimism taken back, and 6.20 ns of logic in 35 cells, for +0.404 ns. In the first reading OpenROAD's timer, given
+the final DEF, our constraints and the sign-off's extraction, read the same path at +0.404 ns and the SRAM read at
++0.269 ns, so the gap does not come from the layout's timer. None of those inputs has changed since. We have not
+found the gap's cause.
 
 The worst loop path of the base at the slow corner, and the worst drift update, from r018's timing table::
 
@@ -80,52 +101,93 @@ The worst loop path of the base at the slow corner, and the worst drift update, 
 The sign-off's path report holds the five worst paths of each group, none of them in the loop, so the table's
 lines are all that it gives of the loop.
 
-Drift update against its reserve
---------------------------------
+ECO revision, stage by stage
+----------------------------
 
-The base keeps at least 0.8 ns of setup slack at the drift update for the ECO's rounding (Media flow timing
-analyzer specification, Tracking loop). On the layout of r018 the worst lane keeps +1.046 ns in the flow's final
-report, +0.973 ns in the layout's timer on the sign-off's extraction and +1.209 ns in the sign-off's table.
-The ECO revision spends the reserve:
-
-====== ======================== ======================== ==============
-Lane   base, sign-off r018      ECO, sign-off r019       spent
-====== ======================== ======================== ==============
-0      +1.209 ns                +0.780 ns                0.429 ns
-1      +1.866 ns                +0.635 ns                1.231 ns
-2      +1.283 ns                +0.173 ns                1.110 ns
-====== ======================== ======================== ==============
-
-The worst path of the ECO layout is the drift update of lane 2, from the kd register through the new rounding
-cone (r019's table)::
-
-    slack  max  setup  0  0.173477  gen_lane[2].u_lane.u_loop.flow_drift[511]$_DFFE_PN0P_/D  gen_lane[2].u_lane.u_loop.l2_kd[4]$_DFF_PN0_/Q
-
-ECO revision, first reading
----------------------------
-
-This run read the ECO databases that r019 signed off (``make REVISION=eco loop-slack``). That layout is being
-replaced by a smaller ECO patch, so the column must be read again on the new layout and its sign-off run. The ECO
-has no stages of its own before the routed base: its synthesis is the patched RTL's, and the copied cones are
-timed on placement estimates before the routing of the changed nets.
+The ECO layout is the one that commit ``6a2f7f6`` builds and r023 signed off at ``724024d``. It has no stages of its
+own before the routed base. Its synthesis is the patched RTL's. The ECO stage's database times the patch cells on
+placement estimates after the stage's repair, with every base cell held, before the changed nets are routed. The
+final layout follows with the flow's extraction and the sign-off's, and last r023's timing table.
 
 ==================== ======================= =======================
 Stage                L1 side (ns)            L2 side and drift (ns)
 ==================== ======================= =======================
 synthesis, patched   +1.855 +1.842 +1.811    +1.858 +1.685 +1.767
-cones placed         +0.509 +0.325 +0.271    +0.370 +0.366 +0.190
-final, flow's RC     +0.608 +0.408 +0.549    +0.702 +0.675 +0.299
-final, sign-off RC   +0.573 +0.350 +0.412    +0.475 +0.385 -0.153
-sign-off r019        +0.858 +0.648 +0.648    +0.780 +0.635 +0.173
+ECO stage, placed    +0.509 +0.325 +0.271    -0.312 +0.606 +0.398
+final, flow's RC     +0.602 +0.450 +0.563    +0.307 +0.682 +0.360
+final, sign-off RC   +0.568 +0.404 +0.481    +0.256 +0.560 +0.158
+sign-off r023        +0.852 +0.702 +0.716    +0.543 +0.840 +0.413
 ==================== ======================= =======================
 
-In every lane of the ECO the L2 side is set by the drift update, into the entries or the bypass register. On the
-sign-off's extraction the layout's timer reads lane 2's L2 side at -0.153 ns (``bypass_drift[9]``, and the
-entries at -0.134 ns), where the sign-off passes it at +0.173 ns. The ECO repair of this layout reads the flow's
-own extraction scaled as sign-off scales it, and its report after the repair gives lane 2's drift update
-+0.016 ns.
+In every lane and at every stage the L2 side is set by the drift update into the entries or the bypass register.
+From the ECO stage on, each lane's worst drift path starts at ``l2_kd[0]`` or ``l2_kd[1]``, since kd selects the
+rounding bit ahead of the sum's carry. The drift figures of the ECO stage and the final layout are those of the
+flow's own drift reports. The L1 side is base logic and stays within 14 ps of the base's at the final layout and
+in sign-off.
 
-Runs r001 to r019
+- ECO stage. With the base cells held, the repair on placement estimates leaves lane 0's drift update at
+  -0.312 ns (``l2_kd[0]`` to ``flow_drift[127]``).
+- ECO repair. On the routed wires, extracted with the kit's via resistance and scaled as sign-off scales them, the
+  drift update starts at -0.348, +0.503 and +0.023 ns. The repair frees 66 base cells on the paths under the setup
+  margin and resizes 8 of them, and its report gives +0.169, +0.503 and +0.104 ns before the nets that it changed
+  are routed.
+- Final layout. The flow's extraction reads +0.307, +0.682 and +0.360 ns, and the sign-off's extraction 0.05 to
+  0.20 ns less.
+
+The worst loop path of the ECO layout at the slow corner is lane 2's drift update. The lines below are each lane's
+worst loop paths in r023's timing table (lane 1's worst is its L1 side, so its drift update is added)::
+
+    slack  max  setup  0  0.413212  gen_lane[2].u_lane.u_loop.flow_drift[320]$_DFFE_PN0P_/D  gen_lane[2].u_lane.u_loop.l2_kd[1]$_DFF_PN0_/Q
+    slack  max  setup  0  0.542507  gen_lane[0].u_lane.u_loop.flow_drift[127]$_DFFE_PN0P_/D  gen_lane[0].u_lane.u_loop.l2_kd[0]$_DFF_PN0_/Q
+    slack  max  setup  0  0.702476  gen_lane[1].u_lane.u_loop.l2_predicted[38]$_DFF_PN0_/D  gen_lane[1].u_lane.u_loop.l1_bypass$_DFF_PN0_/Q
+    slack  max  setup  0  0.839856  gen_lane[1].u_lane.u_loop.flow_drift[52]$_DFFE_PN0P_/D  gen_lane[1].u_lane.u_loop.l2_kd[0]$_DFF_PN0_/Q
+
+The block's worst setup path in r023 is an SRAM read at +0.298 ns, as on the base, and the drift update of lane 2
+comes next. On r019's layout the drift update of lane 2 was the block's worst path. The sign-off's path report
+again holds no loop path.
+
+We took one path report of lane 2's path from the layout's timer on the sign-off's extraction, outside the
+target. It reads +0.158 ns with a launch clock of 2.638 ns, a capture clock of 2.237 ns with 0.171 ns of
+reconvergence pessimism taken back, and 6.69 ns from the clock pin to the entry. After the register and two base
+buffers come 11 new cells (2.28 ns). Two are patch gates of the rounding select (a kd decode and an error bit
+select), and nine were added by the ECO stage's repair. The last 30 cells (3.53 ns) are base cells that the patch
+keeps, the rest of the drift sum, its saturation and the write into the entries.
+
+On the sign-off's extraction the layout's timer reads the drift update 0.25 to 0.29 ns lower than the sign-off's
+table (lane 2 +0.158 against +0.413 ns), in the range of the base's loop groups. The miss that it read in lane 2
+of r019's layout (-0.134 ns at the entries and -0.153 ns at ``bypass_drift[9]``, where the sign-off read
++0.173 ns) does not recur on the layout of r023, where both timers pass every lane. The gap itself persists.
+
+The first reading timed the layout that r019 signed off, whose patch replaced every changed register's whole fan-in
+cone. The L2 side, again the drift update in every lane, read +0.370, +0.366 and +0.190 ns with the cones placed,
++0.702, +0.675 and +0.299 ns on the final layout with a tenth of the via resistance, +0.475, +0.385 and -0.153 ns
+on the sign-off's extraction, and +0.780, +0.635 and +0.173 ns in r019's table. The L1 side read +0.858, +0.648
+and +0.648 ns there. The ECO repair of that layout, on a tenth of the via resistance, reported +0.016 ns for lane
+2's drift update. That layout has been replaced, so its figures can't be read again.
+
+Drift update against its reserve
+--------------------------------
+
+The base keeps at least 0.8 ns of setup slack at the drift update for the ECO's rounding (Media flow timing analyzer
+specification, Tracking loop). On the layout of r018 the worst lane keeps +1.026 ns in the flow's final report,
++0.973 ns in the layout's timer on the sign-off's extraction and +1.209 ns in the sign-off's table. The ECO revision
+spends it as the sign-off's tables give, with r019's whole-cone patch for comparison:
+
+====== ==================== ==================== ==================== ==============
+Lane   base, r018           ECO, r019            ECO, r023            spent in r023
+====== ==================== ==================== ==================== ==============
+0      +1.209 ns            +0.780 ns            +0.543 ns            0.666 ns
+1      +1.866 ns            +0.635 ns            +0.840 ns            1.026 ns
+2      +1.283 ns            +0.173 ns            +0.413 ns            0.870 ns
+====== ==================== ==================== ==================== ==============
+
+Lane 0 spends less than the reserve. Lanes 1 and 2 spend 0.23 and 0.07 ns beyond it, which the base's slack above
+the reserve covers, and every lane keeps positive slack. The layout's timer on the sign-off's extraction reads the
+spending within 0.07 ns of the tables (0.717, 1.090 and 0.900 ns), and the flow's final reports within 0.06 ns
+(0.719, 1.064 and 0.826 ns). Against r019's whole cones the patch of r023 leaves lanes 1 and 2 more slack and lane
+0 less.
+
+Runs r001 to r023
 -----------------
 
 What the earlier runs measured of the loop, from their records. A figure without a lane is the worst of the
@@ -166,24 +228,34 @@ r017   ECO sign-off slack check   not measured         lane 2 +0.173 after    la
                                                        the fix                the fix                base cells (repair)
 r018   base sign-off              +0.866 +0.703 +0.716 +1.063 +1.326 +1.039   +1.209 +1.866 +1.283   second load repair after the spares'
                                                                                                      route (repair, spare gates)
-r019   ECO sign-off               +0.858 +0.648 +0.648 +0.780 +0.635 +0.173   +0.780 +0.635 +0.173   rounding on the base with spare gates
-                                                                                                     (ECO)
+r019   ECO sign-off               +0.858 +0.648 +0.648 +0.780 +0.635 +0.173   +0.780 +0.635 +0.173   rounding on the base with spare gates,
+                                                                                                     whole fan-in cones (ECO)
+r023   ECO sign-off               +0.852 +0.702 +0.716 +0.543 +0.840 +0.413   +0.543 +0.840 +0.413   patch cut at the drift sum's lowest
+                                                                                                     bit, ECO repair with the kit's via
+                                                                                                     resistance (ECO, repair)
 ====== ========================== ==================== ====================== ====================== ======================================
 
-The r018 and r019 rows were read by this run from those runs' timing tables. The r017 figure after its fix is on
-the layout that r019 signed off. The r014 and r015 figures are the drift update of lane 2 because the records
-name it as the worst path or the one that binds.
+The r018, r019 and r023 rows were read by this run from those runs' timing tables. The r017 figure after its fix
+is on the layout that r019 signed off. The r014 and r015 figures are the drift update of lane 2 because the
+records name it as the worst path or the one that binds. Runs r020 to r022 and r024 made no layout.
 
 Not measured or not checked
 ---------------------------
 
 - The loop was not timed by lane before r006, and the L1 side was read only in r001, r004, r008, r009 and
-  r016's trial with the spares at placement. The databases of the runs before r016 are gone, so their figures
-  can't be read again.
+  r016's trial with the spares at placement. The databases of the runs before r016 are gone, and so is the ECO
+  layout of r019, so their figures can't be read again.
 - Only the slow corner, in functional mode, was read. Hold on the loop was not read.
 - The synthesis stage uses the synthesized netlist before the scan swap, with ideal clocks and no wires, so it
   holds neither the scan flops' setup nor any wire.
-- The gap between our timing and the sign-off's on one extraction was not diagnosed. It is 0.22 to 0.33 ns on
-  the loop paths of both revisions, and on the ECO's drift update of lane 2 the layout's timer reads a miss of
-  0.134 ns where the sign-off reads +0.173 ns. OpenROAD's timer was run on the base's worst loop path alone.
-- The ECO column is that of the layout r019 signed off, which is being replaced.
+- The base was not signed off again after its final extraction changed. Its sign-off figures are r018's, on the
+  sign-off's own extraction of the same DEF.
+- The ECO repair's figures before and after are the drift update alone, from the flow's own reports. The target
+  does not read that step's database.
+- The cell-by-cell reading of the ECO's lane 2 path is a single report taken by hand, which no target keeps.
+- The gap between our timing and the sign-off's on one extraction was not diagnosed. It is 0.22 to 0.30 ns on
+  the loop paths of both revisions. OpenROAD's timer was run on the base's worst loop path alone, in the first
+  reading, and not on the ECO layout.
+- The rounding spends more than the 0.8 ns reserve in lanes 1 and 2 (by 0.23 and 0.07 ns in sign-off). The ECO
+  passes because the base kept more than the reserve in those lanes, which the specification does not ask of
+  the base.
