@@ -375,33 +375,41 @@ Timing budget
 Repair margins
 --------------
 
-The repairs work on estimated wires, and the flow's final report reads its own extraction at nominal interconnect.
-Sign-off extracts again with the kit's via resistance and scales the capacitance by 1.12 at the slow corner and by
-0.88 at the fast one. The margins stand in for that difference. The figures below come from run r021, on the base
-layout unless the ECO layout of run r019 is named.
+The repairs at placement, clock tree and global routing work on estimated wires, with the via resistance of the
+platform's RC settings, a tenth of the kit's. The final extraction and the ECO repair's extraction take the kit's
+via resistance. The flow's final report reads its extraction at nominal capacitance at every corner, while sign-off
+extracts again and scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast one. The ECO repair
+reads the extraction scaled as sign-off scales it. The margins stand in for these differences. The figures below
+come from run r021, on the base layout of run r018 unless the ECO layout of run r023 is named.
 
 - Capacitance, 35%. The repairs aim every net at 65% of its Liberty limit on the global routes, 195 fF for the
   300 fF of a register output. Detailed routing takes the worst net to 247 fF in the flow's extraction, and the
   scaling to 272 fF in sign-off's. The margin leaves 28 fF, and the scaling alone takes 25 fF of it.
 - Wire length, 800 um. A driver whose farthest load lies beyond 800 um is buffered, so that a routed detour round an
   SRAM row cannot double a net's load. Five nets of the final layout still reach further (896 um at most), and
-  nine of the ECO layout. The worst slew is 0.274 ns against the 0.595 ns limit of an SRAM address pin, so slew
-  does not bind here and the limit serves the load.
+  seven of the ECO layout (1,201 um at most). The worst slew is 0.274 ns against the 0.595 ns limit of an SRAM
+  address pin, so slew does not bind here and the limit serves the load.
 - Setup, 0.1 ns. It stands for what the estimates and the nominal extraction leave out at the slow corner, which is
-  the scaling and the via resistance. On the register read paths it covers neither: they come out up to 0.41 ns
-  better in the flow's nominal reading than in sign-off (0.64 ns on the ECO layout), and pass on their own slack
-  (0.81 and 0.59 ns in sign-off). Read scaled, as the ECO repair reads it, the excess is 0.07 ns (0.13 ns on the
-  ECO layout, more than the margin). The flow's databases hold a tenth of the kit's via resistance, and that is the
-  remaining difference on the paths that run r021 traced.
+  the scaling and, in the estimates, the via resistance. Read scaled, as the ECO repair reads it, no endpoint is
+  more than 0.033 ns better than in sign-off in either revision, so the margin covers the ECO repair. The flow's
+  final report reads the register read paths up to 0.35 ns better than sign-off (0.41 ns on the ECO layout)
+  through the unscaled capacitance, and they pass on their own slack (0.81 and 0.60 ns in sign-off). No endpoint
+  under 0.5 ns of sign-off slack reads better in the flow. How far the estimates at placement and global routing
+  stand from sign-off has not been measured.
 - Hold, 0.05 ns, and 0.1 ns at the SRAM clock pins. It stands for the fast corner's lower capacitance, which makes
-  data arrive earlier. Sign-off's worst hold is 0.057 ns (0.058 ns on the ECO layout). The flow reads the worst hold
-  40 to 60 ps lower (12 to 18 ps on the ECO layout), mostly because the kit's cell Liberty gives pin capacitance as
-  ranges that the timer reads at their pessimistic end, while single endpoints read up to 0.11 ns better than in
-  sign-off at the fast corner.
+  data arrive earlier. Sign-off's worst hold is 0.057 ns (0.063 ns on the ECO layout). The flow reads the worst hold
+  36 to 50 ps lower (5 ps on the ECO layout), mostly because the kit's cell Liberty gives pin capacitance as ranges
+  that the timer reads at their pessimistic end. Single endpoints read up to 0.075 ns better than in sign-off at
+  the fast corner, at an SRAM enable with 0.47 ns of slack. There, of the endpoints under 0.2 ns of sign-off slack,
+  none reads more than 18 ps better at an SRAM pin or 6 ps better elsewhere.
 
-The flow is optimistic against sign-off at the slow corner, in setup, capacitance (25 fF) and slew (27 ps), and in
-the ECO layout's worst setup (0.263 ns against 0.173 ns). It is pessimistic in the worst hold and, on the base, in
-the drift update. None of the margins can be dropped on these figures.
+The flow is optimistic against sign-off only at the slow corner and only through the unscaled capacitance, in
+capacitance (25 fF), slew (26 ps), the worst setup of shift mode (0.145 ns, with 5.36 ns of slack) and single setup
+endpoints with more than 0.5 ns of sign-off slack. Worst setup in functional mode, worst hold and the drift update
+read lower than in sign-off in both revisions. None of the margins can be dropped on these figures. The next work
+is a final report that reads the scaled extraction at each corner, and a comparison of the global routing stage's
+estimates with sign-off endpoint by endpoint, which decides whether the setup and hold margins can be lowered in a
+base rebuild.
 
 RTL freeze
 ----------

@@ -8,117 +8,154 @@ by side. It reads the final database and the flow's extraction in one session a 
 the drift update's slack and every endpoint's slack with the last whole sign-off run of the same revision. The
 table refuses a sign-off run whose DEF is not the one read, and fails on a missing figure, corner, mode or unread
 line. ``make correlation-fails`` gives it a copy of the sign-off run without the fast corner of shift mode, which it
-refuses::
+refuses for both revisions::
 
     correlation FAIL: sign-off: no figure setup_slack_shift_fast_1p32V_m40C_ns, so no slack for shift mode at fast_1p32V_m40C
     correlation: the table refused the sign-off run without a corner
 
-The base revision was read against its release run r018. The ECO revision was read on copies of the layout and the
-sign-off run of r019, so its figures are those of r019's layout, to be read again once the ECO layout is rebuilt
-and signed off. Two more runs of the same target show where the differences come from:
-``CORRELATION_SCALED=1`` gives each corner the extraction scaled as sign-off scales it, which is what the ECO repair
-reads, and ``CORRELATION_CELLS=$FLOW_HOME/platforms/ihp-sg13g2/lib`` reads the copy of the cell Liberty that sign-off
-reads in place of the kit's own.
+The first reading of this record (commit ``fd1cb84``) found that the flow's extraction took a tenth of the kit's
+via resistance. Since commit ``6a2f7f6`` the final extraction and the ECO repair set the kit's values first. We read
+both revisions again at commit ``16554c6``:
+
+- base: the layout of run r018, whose DEF is unchanged (the table checks it against the run's inputs), with the
+  final extraction and reports made again with the kit's via resistance;
+- ECO: the layout of the smaller patch, signed off in run r023, against that run.
+
+Two more runs of the same target show where the differences come from. ``CORRELATION_SCALED=1`` gives each corner
+the extraction scaled as sign-off scales it, which is what the ECO repair reads, and
+``CORRELATION_CELLS=$FLOW_HOME/platforms/ihp-sg13g2/lib`` reads the copy of the cell Liberty that sign-off reads in
+place of the kit's own.
 
 Figures
 -------
 
-Functional mode, slack in ns, flow's nominal reading against sign-off (shift mode gives the same hold and drift
-differences):
+Functional mode, slack in ns, the flow's nominal reading against sign-off (r018 for the base, r023 for the ECO):
 
 =========================== ================= ================= ================= =================
 Figure                      base, flow        base, sign-off    ECO, flow         ECO, sign-off
 =========================== ================= ================= ================= =================
-setup, slow                 0.259             0.298             0.263             0.173
-setup, typical              1.952             2.038             1.911             1.981
-setup, fast                 2.509             2.617             2.494             2.590
-setup, slow, shift mode     5.523             5.360             5.457             5.258
-hold, slow                  0.113             0.173             0.206             0.218
-hold, typical               0.062             0.107             0.102             0.120
-hold, fast                  0.017             0.057             0.045             0.058
-drift update, slow, lane 0  1.046             1.209             0.702             0.780
-drift update, slow, lane 1  1.780             1.866             0.675             0.635
-drift update, slow, lane 2  1.223             1.283             0.299             0.173
-drift update, fast, lane 0  4.753             4.954             4.602             4.795
+setup, slow                 0.262             0.298             0.262             0.298
+setup, typical              1.922             2.038             1.921             2.039
+setup, fast                 2.487             2.617             2.491             2.618
+setup, slow, shift mode     5.505             5.360             5.504             5.359
+hold, slow                  0.123             0.173             0.213             0.218
+hold, typical               0.065             0.107             0.115             0.120
+hold, fast                  0.021             0.057             0.058             0.063
+drift update, slow, lane 0  1.026             1.209             0.307             0.543
+drift update, slow, lane 1  1.746             1.866             0.682             0.840
+drift update, slow, lane 2  1.186             1.283             0.360             0.413
+drift update, fast, lane 0  4.728             4.954             4.372             4.625
 =========================== ================= ================= ================= =================
 
-The worst pins against their limits are the same in both revisions. At the slow corner the flow reads the register
-output ``u_intake.gen_queue[2].entry[91]`` at 247.0 fF and sign-off at 272.0 fF, against 300 fF. The worst slew is at
-an SRAM address pin, 0.247 ns in the flow (0.251 on the ECO layout) and 0.274 ns in sign-off (0.279), against
-0.595 ns. At the typical and fast corners sign-off's least capacitance slack is at an SRAM output (10.0 fF of 64 at
-the typical corner) and the flow's at the same register output (247.4 fF of 300), 1.4 fF less. The largest distance
-from a driver to one of its loads is 896 um on the base layout and 1,180 um on the ECO layout, and 5 and 9 nets have
-a load farther than 800 um.
+Shift mode gives the same hold and drift differences. The worst pins against their limits are the same in both
+revisions. At the slow corner the flow reads the register output ``u_intake.gen_queue[2].entry[91]`` at 247.0 fF and
+sign-off at 272.0 fF, against 300 fF. The worst slew is at an SRAM address pin, 0.248 ns in the flow and 0.274 ns in
+sign-off, against 0.595 ns. At the typical and fast corners sign-off's least capacitance slack is at an SRAM output
+(10.0 fF of 64 at the typical corner) and the flow's at the same register output (247.4 fF of 300), 1.4 fF less. The
+largest distance from a driver to one of its loads is 896 um on the base layout and 1,201 um on the ECO layout
+(net ``net44458``), and 5 and 7 nets have a load farther than 800 um.
 
-Endpoint by endpoint, functional mode, the largest amount by which the flow's slack exceeds sign-off's:
+Endpoint by endpoint, functional mode, the largest amount by which the flow's slack exceeds sign-off's, with the
+number of endpoints where it does so by more than 10 ps:
 
 ======================== ========================== ========================== ==========================
 Check and corner         nominal                    scaled                     scaled, sign-off's Liberty
 ======================== ========================== ========================== ==========================
-base setup, slow         +0.408 (28,025 endpoints)  +0.068 (226)               +0.126 (6,831)
-base hold, fast          +0.114 (5,285)             +0.069 (145)               +0.091 (9,521)
-ECO setup, slow          +0.635 (30,254)            +0.127 (610)               +0.217 (9,663)
-ECO hold, fast           +0.114 (8,110)             +0.069 (274)               +0.092 (12,087)
+base setup, slow         +0.347 (21,396)            +0.033 (43)                +0.064 (1,135)
+base hold, slow          +0.007 (0)                 +0.076 (50)                +0.123 (26,840)
+base hold, fast          +0.075 (4,105)             +0.021 (2)                 +0.045 (3,478)
+ECO setup, slow          +0.405 (21,643)            +0.032 (41)                +0.064 (1,157)
+ECO hold, slow           +0.007 (0)                 +0.076 (50)                +0.123 (26,792)
+ECO hold, fast           +0.075 (4,134)             +0.021 (2)                 +0.045 (3,440)
 ======================== ========================== ========================== ==========================
 
-The counts are the endpoints where the flow is optimistic by more than 10 ps, of about 70,600 for setup and 70,500
-for hold. Both sides time exactly the same endpoints. The largest setup difference is on the register read path in
-both revisions (``u_reg_core.rdata_hold[25]``: 1.220 ns in the flow, 0.812 ns in sign-off; on the ECO layout
-``rdata_hold[1]``: 1.223 against 0.588 ns).
+Both sides time exactly the same endpoints, about 70,600 for setup and 70,500 for hold. The largest setup
+difference in the nominal reading is on the register read path in both revisions (``u_reg_core.rdata_hold[25]``:
+1.160 ns in the flow, 0.812 ns in sign-off; on the ECO layout ``rdata_hold[1]``: 1.007 against 0.602 ns). The
+largest hold difference is at the memory enable of an SRAM (``A_MEN`` of lane 1, engine 0: 0.544 against 0.469 ns
+at the fast corner). In the scaled reading no setup endpoint under 1 ns of sign-off slack is optimistic
+(-0.003 ns at most).
+
+A one-off reading of the same endpoint files (not part of make) looked at the endpoints near their limits. At the
+slow corner, no endpoint under 0.5 ns of sign-off setup slack (314 on the base, 372 on the ECO layout) reads
+better in the flow, in either reading. At the fast corner, of some 20,700 endpoints under 0.2 ns of sign-off hold
+slack, the nominal reading is at most 18 ps better at an SRAM enable and 6 ps better elsewhere.
+
+Before and after
+----------------
+
+The flow's slack less sign-off's, slow corner unless named. The earlier columns are the first reading: the base
+layout with a tenth of the kit's via resistance in the flow's extraction against r018, and the ECO layout of r019
+against that run.
+
+================================== ============ ============ ============ ============
+Figure                             base, first  base, now    ECO, r019    ECO, r023
+================================== ============ ============ ============ ============
+worst setup                        -0.039       -0.036       +0.090       -0.036
+worst setup, shift mode            +0.163       +0.145       +0.199       +0.145
+worst hold, fast                   -0.040       -0.036       -0.013       -0.005
+drift update, largest of the lanes -0.060       -0.097       +0.126       -0.053
+largest setup endpoint, nominal    +0.408       +0.347       +0.635       +0.405
+largest setup endpoint, scaled     +0.068       +0.033       +0.127       +0.032
+same, sign-off's Liberty           +0.126       +0.064       +0.217       +0.064
+largest hold endpoint, fast        +0.114       +0.075       +0.114       +0.075
+================================== ============ ============ ============ ============
 
 Causes
 ------
 
-Three differences between the flow's session and sign-off's account for nearly all of it.
-
-- Capacitance scaling. The flow reads nominal capacitance at every corner. At the slow corner that makes it
-  optimistic by 25 fF on the worst pin, by 27 ps on the worst slew and by up to 0.41 ns (0.64 ns on the ECO layout)
-  on single endpoints of the register read path, whose weak cells drive long wires (run r017 met the same path). The
-  scaled extraction takes the largest setup difference at one base endpoint from +0.408 to +0.068 ns and the
-  worst capacitance to 276.0 fF, 4 fF above sign-off's.
+- Via resistance. The final extraction now matches sign-off's in resistance. Summed over every net, the flow's
+  SPEF holds 24.81 Mohm on the base and 24.91 Mohm on the ECO layout, and sign-off's typical SPEF 24.93 and
+  25.02 Mohm. The flow's SPEF of r019's layout held 6.25 Mohm. The clock net ``clknet_2_0__f_clk`` reads 1,602 ohm
+  in the flow and 1,604 ohm in sign-off (1,151 ohm in the flow on r019's layout). This was what had kept the ECO's
+  lane 2 drift update optimistic. Scaled and with sign-off's Liberty copy it read 0.354 ns in the flow against
+  0.173 ns in sign-off on r019's layout, and now reads 0.357 against 0.413 ns. The databases still print the
+  platform's 2.0 ohm on Via1 to Via4, because they are written before the final extraction sets the kit's values,
+  and the placement, clock tree, global routing, routing and ECO stages still estimate with the platform's values.
+- Capacitance scaling. The flow's final report reads nominal capacitance at every corner, and this is now the
+  main optimism at the slow corner: 25 fF on the worst pin, 26 ps on the worst slew, 0.145 ns on the worst setup
+  of shift mode and up to 0.35 ns (0.41 ns on the ECO layout) on single endpoints of the register read path, whose
+  weak cells drive long wires. The scaled extraction takes the largest setup difference at one endpoint to
+  +0.033 ns, the worst capacitance to 276.0 fF (4 fF above sign-off's) and the worst slew to 0.273 ns.
 - Cell Liberty. The flow reads the kit's cell Liberty (revision 0.1.4), which gives most input pins a capacitance
-  range. The timer takes the top of the range for late arrivals and the bottom for early ones. Sign-off reads the
-  open flow's copy (revision 0.1.3), which gives one value. At the typical corner the delay and constraint tables
-  of the two differ by 4 ps at most.
-  The ranges make the flow pessimistic at every corner: the scaled runs with and without sign-off's copy differ by
-  34 to 56 ps on the base's worst hold and by 150 to 235 ps on its drift update. With the scaled extraction and
-  sign-off's copy, the base's worst setup and hold in functional mode come within 8 ps of sign-off's at every
-  corner (41 ps for setup in shift mode), and the drift update within 58 ps.
-- Via resistance. Every session prints the via resistance that the database holds: 2.0 ohm on Via1 to Via4 and
-  0.4 ohm on TopVia1, where the kit's technology LEF and sign-off give 20 and 4 ohm. The platform's RC settings for
-  the estimates, which the flow reads with its constraints, set these values in the database
-  (``set_layer_rc -via``), and the flow's extraction takes them from there. A one-off session that extracted the
-  ECO layout again with the kit's values gave the resistors of the clock net ``clknet_2_0__f_clk`` a sum of
-  1,763 ohm, against 1,151 ohm in the flow's SPEF and 1,766 ohm in sign-off's. This is what is left on the ECO
-  layout with the scaled extraction and sign-off's Liberty copy: lane 2's drift update reads 0.354 ns in the flow
-  and 0.173 ns in sign-off at the slow corner, and 3.102 against 2.896 ns at the typical one, where no scaling
-  enters. With sign-off's own extraction in place of the flow's, the same session read lane 2 at 2.895 ns at the
-  typical corner.
+  range, and the timer takes the top of the range for late arrivals and the bottom for early ones. Sign-off reads
+  the open flow's copy (revision 0.1.3), which gives one value. The ranges make the flow pessimistic at every
+  corner. The scaled runs with and without sign-off's copy differ by 37 to 57 ps on the base's worst hold and by
+  139 to 236 ps on its drift update. With the scaled extraction and sign-off's copy, worst setup comes within
+  16 ps of sign-off's at every corner and mode, worst hold within 11 ps (the flow higher at the slow
+  corner of the base) and the drift update within 82 ps, always below sign-off.
 
-On the base the pessimism of the Liberty ranges hides the optimism of the other two in the worst figures, so the
-flow's final report looked safe. On the ECO layout it does not: the flow's nominal reading gives the worst setup
-+0.090 ns above sign-off's and lane 2's drift update +0.126 ns above it. The flow's final report loads the slow and
-fast corners in one session and reads hold 14 to 19 ps higher than the one-corner sessions here (0.132 against
-0.113 ns at the slow corner of the base, 0.031 against 0.017 ns at the fast one).
+With all three taken out, single endpoints still read up to 64 ps better than sign-off in setup (an issue-stage
+register with 4.7 ns of slack) and 0.123 ns better in hold at the slow corner (an SRAM enable with 1.46 ns of
+slack). The flow's SPEF also holds 2.7% more capacitance than sign-off's typical one (1,324.8 against 1,290.3 pF
+on the base). Which extraction difference leaves these was not traced.
+
+The flow's final report loads the slow and fast corners in one session. Its worst setup differs from these
+one-corner sessions by up to 6 ps and its worst hold by up to 16 ps (0.139 against 0.123 ns at the slow corner of
+the base, 0.054 against 0.058 ns at the fast corner of the ECO layout).
+
+In short, the flow's final report is optimistic only at the slow corner and only through the unscaled capacitance,
+on endpoints with more than 0.5 ns of sign-off slack. Worst functional setup, worst hold and the drift update read
+lower than sign-off in both revisions, where r019's layout had the worst setup 0.090 ns and lane 2's drift update
+0.126 ns above it. The ECO repair's scaled view is within 33 ps of sign-off at every setup endpoint.
 
 Next work
 ---------
 
-- Extraction with the kit's via resistance in the final views and in the ECO repair, after the estimates' settings
-  have been read, and ``make correlation`` again. Until then the setup margin of 0.1 ns does not cover the ECO
-  repair's own view: on r019's layout its scaled reading is optimistic by up to 0.127 ns at an endpoint under 1 ns of
-  slack.
-- The final report should read the extraction scaled for each corner, as the ECO repair does, so that its slow-corner
-  figures stop being optimistic.
-- The capacitance margin of 35% must stay: the worst pin keeps 28 fF (9%) at sign-off, of which the scaling alone
-  takes 25 fF. No margin can be dropped on this table. Once the via resistance is fixed, the setup and hold margins
-  can be judged again from a new run of this table, which may call for a base rebuild.
-- The 800 um limit is broken by 5 nets of the base and 9 of the ECO layout. Which repair left them was not traced.
+- The final report should read the extraction scaled for each corner, as the ECO repair does, so that its
+  slow-corner figures stop being optimistic.
+- The capacitance margin of 35% must stay. The worst pin keeps 28 fF (9%) at sign-off, of which the scaling alone
+  takes 25 fF.
+- The setup margin of 0.1 ns covers the ECO repair's view with 67 ps to spare. The repairs of the base work on
+  estimates that still take the platform's via resistance, which this table does not measure. Before the setup or
+  hold margin is lowered, the global routing stage's estimates should be set against sign-off endpoint by endpoint,
+  and a base rebuild with the lower margin signed off. That rebuild is not part of this record.
+- The 800 um limit is broken by 5 nets of the base and 7 of the ECO layout. Which repair left them was not traced.
 
 Unchecked
 ---------
 
-The ECO figures are from r019's layout and sign-off run and must be read again on the new layout and its sign-off
-(``make REVISION=eco correlation``). The Liberty and via resistance findings rest on the typical corner and on a few
-nets, and the one-off extractions are not part of make. Recovery, removal and output checks count with setup and
-hold on both sides, and the table checks that sign-off's setup and hold figures are the least of those items.
+The Liberty findings rest on whole-corner runs of the table, and the remaining differences above were not traced
+to single nets. The resistance and capacitance sums and the endpoints near their limits come from one-off readings
+of the SPEF and endpoint files, not part of make. Recovery, removal and output checks count with setup and hold on
+both sides, and the table checks that sign-off's setup and hold figures are the least of those items.
