@@ -10,30 +10,30 @@ Ports
 Every input is driven by sg13g2_buf_4 and every output is loaded with 20 fF. Budgets count from the mean clock arrival at
 the registers.
 
-================  =====  =====  ==========  ======  ===========================================
-Port              Dir    Width  Clock       Edge    Budget (input / output)
-================  =====  =====  ==========  ======  ===========================================
-``clk``           in     1                  north   130 MHz core clock, pin at the middle of the edge
-``rst_n``         in     1      async       north   core reset, active low
-``reg_clk``       in     1                  north   50 MHz register port clock, asynchronous to ``clk``
-``reg_rst_n``     in     1      async       north   register port reset, active low
-``rec_valid``     in     1      ``clk``     west    2.9 ns
-``rec_data``      in     112    ``clk``     west    2.9 ns
-``rec_ready``     out    1      ``clk``     west    2.9 ns
-``evt_valid``     out    1      ``clk``     east    3.8 ns
-``evt_data``      out    64     ``clk``     east    3.8 ns
-``evt_ready``     in     1      ``clk``     east    3.8 ns
-``reg_req``       in     1      ``reg_clk`` north   8 ns
-``reg_we``        in     1      ``reg_clk`` north   8 ns
-``reg_addr``      in     16     ``reg_clk`` north   8 ns
-``reg_wdata``     in     32     ``reg_clk`` north   8 ns
-``reg_ack``       out    1      ``reg_clk`` north   9 ns
-``reg_rdata``     out    32     ``reg_clk`` north   9 ns
-``scan_en``       in     1      static      south   30% of the period
-``scan_mode``     in     1      static      south   30% of the period
-``scan_in``       in     16     scan        south   30% of the period
-``scan_out``      out    16     scan        south   30% of the period
-================  =====  =====  ==========  ======  ===========================================
+================  =====  =====  ============  ======  ===========================================
+Port              Dir    Width  Clock         Edge    Budget (input / output)
+================  =====  =====  ============  ======  ===========================================
+``clk``           in     1                    north   130 MHz core clock, pin at the middle of the edge
+``rst_n``         in     1      async         north   core reset, active low
+``reg_clk``       in     1                    north   50 MHz register port clock, asynchronous to ``clk``
+``reg_rst_n``     in     1      async         north   register port reset, active low
+``rec_valid``     in     1      ``clk``       west    2.9 ns
+``rec_data``      in     112    ``clk``       west    2.9 ns
+``rec_ready``     out    1      ``clk``       west    2.9 ns
+``evt_valid``     out    1      ``clk``       east    3.8 ns
+``evt_data``      out    64     ``clk``       east    3.8 ns
+``evt_ready``     in     1      ``clk``       east    3.8 ns
+``reg_req``       in     1      ``reg_clk``   north   8 ns
+``reg_we``        in     1      ``reg_clk``   north   8 ns
+``reg_addr``      in     16     ``reg_clk``   north   8 ns
+``reg_wdata``     in     32     ``reg_clk``   north   8 ns
+``reg_ack``       out    1      ``reg_clk``   north   9 ns
+``reg_rdata``     out    32     ``reg_clk``   north   9 ns
+``scan_en``       in     1      static        south   30% of the period
+``scan_mode``     in     1      static        south   30% of the period
+``scan_in``       in     16     scan          south   30% of the period
+``scan_out``      out    16     scan          south   30% of the period
+================  =====  =====  ============  ======  ===========================================
 
 ``scan_en`` and ``scan_mode`` are held low in functional use. In the RTL ``scan_out`` is driven low and ``scan_in`` is not
 read, because the chains are stitched after placement.
@@ -252,19 +252,19 @@ outcome. The table gives each.
 Resets
 ------
 
-========== ============================================================ =====================================
-Reset      What it does alone                                            Minimum length
-========== ============================================================ =====================================
-``rst_n``  Clears the whole ``clk`` domain: queues, pipelines, flow         4 ``clk`` cycles (30.8 ns)
-           state, alarms, configuration, counters, event queues and the
-           core side of the crossing. Records and events in flight are
-           lost. ``rec_ready`` and ``evt_valid`` fall at once. After
-           release every engine clears its memory (about 1,030 cycles),
-           then ``rec_ready`` rises and register accesses are served.
-``reg_rst_n`` Clears the ``reg_clk`` side of the register port: ``reg_ack``  2 ``reg_clk`` cycles (40 ns)
-           falls and the access in progress is forgotten. The core keeps
-           its configuration and state.
-========== ============================================================ =====================================
+============= ============================================================= ===========================
+Reset         What it does alone                                            Minimum length
+============= ============================================================= ===========================
+``rst_n``     Clears the whole ``clk`` domain: queues, pipelines, flow      4 ``clk`` cycles (30.8 ns)
+              state, alarms, configuration, counters, event queues and the
+              core side of the crossing. Records and events in flight are
+              lost. ``rec_ready`` and ``evt_valid`` fall at once. After
+              release every engine clears its memory (about 1,030 cycles),
+              then ``rec_ready`` rises and register accesses are served.
+``reg_rst_n`` Clears the ``reg_clk`` side of the register port: ``reg_ack`` 2 ``reg_clk`` cycles (40 ns)
+              falls and the access in progress is forgotten. The core keeps
+              its configuration and state.
+============= ============================================================= ===========================
 
 Both resets assert asynchronously and release through a synchronizer in their own domain. The derivation of each
 minimum length is in the specification (Clocks, resets and modes). A transfer can be started in the first cycle after a

@@ -13,24 +13,26 @@ Media flow timing analyzer interface; this document gives the function and the i
 Units
 -----
 
-===================  ==========  ===============  ======================================================
-Unit                 Module      Count            Job
-===================  ==========  ===============  ======================================================
-intake               mfta_intake 1                input register at the west edge, lane steering, queues,
-                                                  ``rec_ready``, drop and record counters
-lane issue           mfta_issue  per lane         frame timing, flow configuration, last arrival and gap,
-                                                  long-gap steps, host operation and clear sequencing
-rate converter       mfta_rate_conv per lane      class rates, arrival times rate (pipelined multiply),
-                                                  measured offset
-tracking loop        mfta_loop   per lane         32 flow states in flops, L0 read-ahead, L1 and L2,
-                                                  bypass, gains
-bin stage            mfta_bin    per lane         shifts, log-scale bins, thresholds, alarm bits
-histogram engine     mfta_hist_engine 3 per lane  read-modify-write of one 512x64 SRAM, forwarding, clears
-event generator      mfta_event_gen 1             one queue of 8 a lane, round-robin onto the event port
-register port        mfta_reg_port 1              ``reg_clk`` side of the crossing, host handshake
-register core        mfta_reg_core 1              ``clk`` side of the crossing, global registers, host
-                                                  operations into the lanes
-===================  ==========  ===============  ======================================================
+===================  ================  ===========  ======================================================
+Unit                 Module            Count        Job
+===================  ================  ===========  ======================================================
+intake               mfta_intake       1            input register at the west edge, lane steering,
+                                                    queues, ``rec_ready``, drop and record counters
+lane issue           mfta_issue        per lane     frame timing, flow configuration, last arrival and
+                                                    gap, long-gap steps, host operation and clear
+                                                    sequencing
+rate converter       mfta_rate_conv    per lane     class rates, arrival times rate (pipelined multiply),
+                                                    measured offset
+tracking loop        mfta_loop         per lane     32 flow states in flops, L0 read-ahead, L1 and L2,
+                                                    bypass, gains
+bin stage            mfta_bin          per lane     shifts, log-scale bins, thresholds, alarm bits
+histogram engine     mfta_hist_engine  3 per lane   read-modify-write of one 512x64 SRAM, forwarding,
+                                                    clears
+event generator      mfta_event_gen    1            one queue of 8 a lane, round-robin onto the event port
+register port        mfta_reg_port     1            ``reg_clk`` side of the crossing, host handshake
+register core        mfta_reg_core     1            ``clk`` side of the crossing, global registers, host
+                                                    operations into the lanes
+===================  ================  ===========  ======================================================
 
 Kit cells stand behind wrappers: ``sram_512x64`` (RM_IHPSG13_1P_512x64_c2_bm_bist with its BIST pins tied off and
 ``A_DLY`` tied high), ``clock_gate`` (sg13g2_slgcp_1), ``sync_2ff`` and ``reset_sync``. The sizing parameter ``LANES``
@@ -182,16 +184,16 @@ With ``m = {measured, 16'b0}`` (32.32) and the state ``(phase, drift)``:
 - ``predicted = phase + drift * gap`` (the product sign-extended to 64 bits, added without a shift)
 - ``error = m - predicted`` (64 bits, wrapping)
 
-=================  ============================  ===================================  ===========
-Operation          New phase                     New drift                            Samples
-=================  ============================  ===================================  ===========
-record             ``predicted + (error >>> kp)``  ``sat16(drift + (error >>> kd))``  all three
-coast record       ``predicted``                 ``drift``                            latency
-first record       ``m``                         0                                    latency
-step               ``predicted`` (gap 4095)      ``drift``                            none
-disabled           unchanged                     unchanged                            none
-initialisation     0                             0                                    none
-=================  ============================  ===================================  ===========
+=================  ==============================  ===================================  ===========
+Operation          New phase                       New drift                            Samples
+=================  ==============================  ===================================  ===========
+record             ``predicted + (error >>> kp)``  ``sat16(drift + (error >>> kd))``    all three
+coast record       ``predicted``                   ``drift``                            latency
+first record       ``m``                           0                                    latency
+step               ``predicted`` (gap 4095)        ``drift``                            none
+disabled           unchanged                       unchanged                            none
+initialisation     0                               0                                    none
+=================  ==============================  ===================================  ===========
 
 ``>>>`` is an arithmetic shift and truncates toward minus infinity. ``sat16`` saturates the exact sum to -32768 and
 32767. The wander sample is ``error``, the drift sample is the new

@@ -54,7 +54,7 @@ base cells removed               2,851                16
 base cells resized, moved        1, 0                 8, 3
 ``cells_changed`` (with removed) 2,852 (2.17%)        27 (0.02%), of 2,632
 cells added                      6,155                494
-nets routed again                11,111               1,115
+nets routed differently          11,111               1,115
 setup slack, slow                +0.173 ns            +0.298 ns
 hold slack, fast                 +0.058 ns            +0.063 ns
 cell area                        2.677 mm2            2.645 mm2
@@ -65,6 +65,9 @@ The drift update is the path that the rounding lengthens. Its worst slack in sig
 from +1.209, +1.866 and +1.283 ns on the base (run r018) to +0.543, +0.840 and +0.413 ns (``make REVISION=eco
 loop-slack``). Lanes 1 and 2 spent more than the 0.8 ns reserve, which the base's margin above the reserve covered.
 The rounding bit is a 32-to-1 selection of the registered error by ``kd - 1`` ahead of the sum's carry.
+
+The nets are sign-off's count of nets whose wiring differs from the base. The ECO stage itself routed 503 nets again
+and its repair 312 more; the router moved the others' wires beside them.
 
 Checked after the run: both equivalence proofs (``make REVISION=eco equiv-patched equiv-layout``: the patched base
 netlist and the routed netlist with its chains against the patched RTL, EQUIVALENT), the flow gate, and the macro
