@@ -9,7 +9,8 @@ flow timing analyzer interface. These notes cover what the chip needs to place, 
 
 Figures in these notes come from ``make views``, ``make check-handoff-sdc-open`` and ``make model-figures`` in run r024,
 the hand-off views of the base layout at commit ``21771d9``. That is the routed layout of sign-off run r018, extracted
-again with the kit's via resistance. A figure that names another run comes from that run.
+again with the kit's via resistance. The ECO revision's figures under Revisions come from run r026. A figure that names
+another run comes from that run.
 
 Views
 -----
@@ -196,17 +197,125 @@ bit in ``CONTROL`` (Media flow timing analyzer interface, Drift rounding). ``mak
 revision's views into ``build/mfta_eco/views/`` with the same names and checks. ``make handoff`` builds both and
 collects them with the run records in ``build/handoff/``, beside a list of their sha256 sums. The ECO revision is the
 base layout with the changed logic replaced in place, so the two share the outline, the pins, the supply straps, the
-macro placements and the clock tree. Their abstracts differ only in the antenna areas of some pins, whose wires the
-ECO's routing moved. The chip can take either revision's GDS, netlist, SPEFs and timing models without other changes.
-The ECO revision's layout is being renewed, and its views and figures will follow that layout. The figures in these
-notes are the base revision's. On the release layouts, with the models written from the nominal SPEF, the ECO
-revision's ``clk`` tree delay was 13 ps later than the base's at the slow corner (2.366 against 2.353 ns, ``make
-REVISION=eco views`` at commit ``84176f1``). The tree's cells are the base's, but the router moves some of its nets by
-a few microns while it routes the ECO's nets. We traced this on the layouts of commit ``b795fd5``, before the spare
-gates, where the ECO revision's latest register (``write_data_q[13]`` of lane 1's first histogram engine) was clocked
-23 ps later than the base's in a slow-corner timing report. Of that, 16 ps came from the trunk net
-``clknet_2_0__f_clk``, which rose from 0.255 to 0.273 pF in extraction, being 5 um longer and having 27 fF more
-coupling to the new routes beside it. The other 7 ps came from the next two stages, whose nets gained 7 fF.
+macro placements and the clock tree. On the present layouts the two abstracts are identical, antenna areas included
+(r026). The chip can take either revision's GDS, netlist, SPEFs and timing models without other changes.
+
+The ECO revision's figures come from run r026, the hand-off views of the ECO layout at commit ``3c83378``. That is the
+layout of the smaller patch (commit ``6a2f7f6``), which sign-off run r023 passed whole. Its views were built and checked
+as the base's were, each model from its own corner's SPEF, and the figures were read with ``make REVISION=eco
+model-figures``. The table sets them beside the base's figures under Clocks and Port budgets, read in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Base (r024)
+     - ECO (r026)
+   * - ``clk`` mean at registers, slow / typical / fast
+     - 2.361 / 1.530 / 1.050 ns
+     - 2.359 / 1.529 / 1.050 ns
+   * - ``clk`` tree min / max, slow
+     - 2.083 / 2.526 ns
+     - 2.081 / 2.533 ns
+   * - ``clk`` tree min / max, typical
+     - 1.328 / 1.658 ns
+     - 1.327 / 1.667 ns
+   * - ``clk`` tree min / max, fast
+     - 0.906 / 1.156 ns
+     - 0.906 / 1.165 ns
+   * - ``clk`` minimum period, slow / typical / fast model
+     - 7.443 / 4.684 / 3.145 ns
+     - 7.588 / 4.806 / 3.269 ns
+   * - ``reg_clk`` mean at registers, slow / typical / fast
+     - 0.763 / 0.509 / 0.353 ns
+     - 0.763 / 0.509 / 0.354 ns
+   * - ``reg_clk`` tree min / max, slow
+     - 0.693 / 0.837 ns
+     - 0.693 / 0.837 ns
+   * - ``reg_clk`` tree min / max, typical
+     - 0.459 / 0.566 ns
+     - 0.459 / 0.566 ns
+   * - ``reg_clk`` tree min / max, fast
+     - 0.319 / 0.398 ns
+     - 0.319 / 0.398 ns
+   * - ``rec_valid``, ``rec_data`` setup slow / hold fast
+     - 0.762 / 0.819 ns
+     - 0.767 / 0.819 ns
+   * - ``rec_ready`` clock-to-output, latest slow / earliest fast
+     - 3.933 / 1.530 ns
+     - 3.933 / 1.530 ns
+   * - ``evt_valid``, ``evt_data`` clock-to-output, latest slow / earliest fast
+     - 4.407 / 1.340 ns
+     - 4.415 / 1.339 ns
+   * - ``evt_ready`` setup slow / hold fast
+     - 0.223 / 0.604 ns
+     - 0.224 / 0.604 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` setup slow / hold fast
+     - 1.189 / 0.241 ns
+     - 1.201 / 0.218 ns
+   * - ``reg_ack``, ``reg_rdata`` clock-to-output, latest slow / earliest fast
+     - 3.353 / 0.631 ns
+     - 3.361 / 0.631 ns
+   * - ``scan_in`` setup slow / hold fast
+     - 1.455 / 0.904 ns
+     - 1.457 / 0.835 ns
+   * - ``scan_out`` clock-to-output, latest slow / earliest fast
+     - 3.843 / 1.022 ns
+     - 3.842 / 1.022 ns
+
+The base's minimum periods at the typical and fast corners were read from the models of r024 and are not given
+elsewhere in these notes.
+
+- The ECO's ``clk`` tree reaches its latest register 7 ps later than the base's at the slow corner, while the mean at
+  the registers is 2 ps earlier. The port budgets count from that mean in both revisions.
+- The ECO's slow model gives a minimum period of 7.588 ns for ``clk``, 0.145 ns above the base's and 0.104 ns under the
+  7.692 ns period. Written from the nominal SPEF, both revisions' slow models give 7.430 ns, so the difference comes
+  with the scaled capacitance. We have not traced which path of the ECO sets it. Sign-off timed the ECO layout with
+  +0.298 ns of setup slack (r023).
+- The ECO asks the chip for less hold time on ``scan_in`` (0.835 against 0.904 ns at the fast corner) and on the
+  register port's inputs (0.218 against 0.241 ns). We have not traced which paths moved.
+
+The ECO's slow and fast models were also written once from the nominal SPEF of the same extraction, beside the views,
+as for the base (``make REVISION=eco model-figures MODEL_COMPARE=FOLDER``). Against them every figure in the tables
+under Timing models moved as the base's did, to within 1 ps, except the slow ``clk`` tree maximum, which rose by
+0.099 ns where the base's rose by 0.090 ns. The slow latest clock-to-output figures moved by +0.139 to +0.212 ns, and
+the fast earliest ones by -0.023 to -0.079 ns. The slow minimum period of ``clk`` moved by +0.158 ns, against +0.013 ns
+on the base.
+
+The ECO's hand-off constraints name the same reference registers in both modes, picked as for the base:
+``gen_lane[1].u_lane.u_loop.flow_phase[1154]$_DFFE_PN0P_/CLK`` for ``clk`` (mean at the registers 2.443 / 1.077 ns,
+slow / fast) and ``u_reg_port.held_wdata[7]$_DFFE_PP_/CLK`` for ``reg_clk`` (0.970 / 0.411 ns). The checks of these
+files gave the following in r026.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``check-handoff-sdc``, the layout tool's timer
+     - pass, every port's slack equal to that under the project's constraints (to the 0.1 ps printed) for the 580
+       timed port and corner pairs of the functional mode and the 576 of the shift mode
+   * - ``check-handoff-sdc-fails``
+     - pass, both cases rejected. The file with the ``reg_ack`` register as reference moved 87 ports by up to 61 ps.
+   * - ``check-handoff-sdc-open``, OpenROAD's timer
+     - pass, every port's slack within 0.2 ps of that under the project's constraints in both modes (3 ps allowed).
+       There the sign-off procedure picks ``u_loop.flow_phase[1157]`` of the same lane for ``clk``.
+   * - ``check-handoff-sdc-open-fails``
+     - pass, both cases rejected. The file with the ``reg_ack`` register as reference moved 87 ports by up to
+       10.6 ps in slow setup slack and 3.2 ps in slow hold slack, and the fast slacks by less than the 3 ps allowed,
+       so this case is rejected on the slow corner alone, and in hold by 0.2 ps. The base layout gave the same
+       figures there in r024.
+
+On the release layouts, with the models written from the nominal SPEF, the ECO revision's ``clk`` tree delay was 13 ps
+later than the base's at the slow corner (2.366 against 2.353 ns, ``make REVISION=eco views`` at commit ``84176f1``).
+The tree's cells are the base's, but the router moves some of its nets by a few microns while it routes the ECO's nets.
+We traced this on the layouts of commit ``b795fd5``, before the spare gates, where the ECO revision's latest register
+(``write_data_q[13]`` of lane 1's first histogram engine) was clocked 23 ps later than the base's in a slow-corner
+timing report. Of that, 16 ps came from the trunk net ``clknet_2_0__f_clk``, which rose from 0.255 to 0.273 pF in
+extraction, being 5 um longer and having 27 fF more coupling to the new routes beside it. The other 7 ps came from the
+next two stages, whose nets gained 7 fF.
 
 Constraints for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,8 +582,9 @@ Sign-off state and open points
 ------------------------------
 
 Both revisions are signed off: the release sign-off runs r018 (base) and r019 (ECO) ended in SIGNOFF PASS, with the
-project's own checks passing after them. The state of every target is in the README (mfta: media flow timing
-analyzer, Targets and results). For integration the open points are:
+project's own checks passing after them. The ECO revision's renewed layout, whose views these notes describe, passed
+a whole sign-off run again (r023). The state of every target is in the README (mfta: media flow timing analyzer,
+Targets and results). For integration the open points are:
 
 - The kit's extra DRC rules and its density rules were not run on the block, as at a release of this size. Density
   is the chip's to check after its own fill.
@@ -483,7 +593,6 @@ analyzer, Targets and results). For integration the open points are:
 - The slow and fast SPEFs are the nominal extraction scaled as sign-off scales it, not extractions with minimum and
   maximum rules. The kit's rules for the flow's extractor are nominal only. Its minimum and maximum rules are for
   Magic, which we have not run on the block.
-- The hand-off files and models of the ECO revision are not yet built on its renewed layout.
 - The models have not been compared with flat timing of the block inside a chip.
 - Each lane has a cluster of spare gates beside its loop for metal-only changes (Media flow timing analyzer
   specification, Floorplan). Their inputs are tied low and their outputs are open.
