@@ -411,7 +411,7 @@ def support_of(netlist, memo, net):
 def topological(netlist, nets):
     order = []
     placed = set()
-    for start in nets:
+    for start in sorted(nets):
         stack = [(start, False)]
         while stack:
             net, expanded = stack.pop()
