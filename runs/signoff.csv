@@ -17,7 +17,7 @@ mfta,wire_length_um,8.72806e+06
 mfta_eco,bench_lane_mrecords_per_s,65.003
 mfta_eco,bench_mrecords_per_s,130.005
 mfta_eco,cell_area_um2,2.6447e+06
-mfta_eco,cells_changed,27
+mfta_eco,cells_changed,23
 mfta_eco,core_area_um2,6.41041e+06
 mfta_eco,die_area_um2,6.52286e+06
 mfta_eco,excepted_endpoints,352
@@ -25,8 +25,8 @@ mfta_eco,exceptions,15
 mfta_eco,hold_slack_ns,0.063344
 mfta_eco,max_delays_ns,7.692
 mfta_eco,period_ns,7.692
-mfta_eco,power_mw,80.0292
-mfta_eco,setup_slack_ns,0.298244
+mfta_eco,power_mw,80.0287
+mfta_eco,setup_slack_ns,0.298223
 mfta_eco,synth_cells,103291
 mfta_eco,timed_endpoints,140528
-mfta_eco,wire_length_um,8.77187e+06
+mfta_eco,wire_length_um,8.77183e+06
