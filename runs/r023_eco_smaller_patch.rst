@@ -73,3 +73,6 @@ Checked after the run: both equivalence proofs (``make REVISION=eco equiv-patche
 netlist and the routed netlist with its chains against the patched RTL, EQUIVALENT), the flow gate, and the macro
 placements and scan order against the base (``check-eco-frozen``). Not checked here, as in the base: the kit's extra
 DRC rules and density rules.
+
+The patch of this run came from an unordered walk of the changed nets, so another build of the same commit gave
+another placement of the same patch. Run r025 signs off the layout of the ordered patch, which the release builds.
