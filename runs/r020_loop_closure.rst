@@ -40,8 +40,16 @@ unchanged) after two changes of commit ``6a2f7f6``:
   the one that r018 signed off (the target found r018's digest of the final DEF unchanged), but its final
   extraction was taken again.
 
-The figures below are from the second reading unless a run is named. The first reading's ECO figures are kept as
-history.
+We read the ECO revision a third time at commit ``22b4d0c`` (``make REVISION=eco loop-slack``, the target unchanged),
+on the layout that commit ``a6b5b65`` builds and run r025 signed off. The layout of r023 came from a patch whose cell
+order followed the interpreter's hash seed. The ordered patch has the same cuts and removed base cells, and its
+patch cells are placed and repaired differently. The figures of r023's layout were within 20 ps of those below, the
+largest difference being lane 2's drift update (+0.413 ns in r023's table against +0.433 ns in r025's, +0.158
+against +0.178 ns in the layout's timer on the sign-off's extraction). Synthesis and the ECO stage read the same to
+the picosecond.
+
+The base figures below are from the second reading and the ECO figures from the third, unless a run is named. The
+first reading's ECO figures are kept as history.
 
 Base revision, stage by stage
 -----------------------------
@@ -104,59 +112,59 @@ lines are all that it gives of the loop.
 ECO revision, stage by stage
 ----------------------------
 
-The ECO layout is the one that commit ``6a2f7f6`` builds and r023 signed off at ``724024d``. It has no stages of its
+The ECO layout is the one that commit ``a6b5b65`` builds and r025 signed off at ``22b4d0c``. It has no stages of its
 own before the routed base. Its synthesis is the patched RTL's. The ECO stage's database times the patch cells on
 placement estimates after the stage's repair, with every base cell held, before the changed nets are routed. The
-final layout follows with the flow's extraction and the sign-off's, and last r023's timing table.
+final layout follows with the flow's extraction and the sign-off's, and last r025's timing table.
 
 ==================== ======================= =======================
 Stage                L1 side (ns)            L2 side and drift (ns)
 ==================== ======================= =======================
 synthesis, patched   +1.855 +1.842 +1.811    +1.858 +1.685 +1.767
 ECO stage, placed    +0.509 +0.325 +0.271    -0.312 +0.606 +0.398
-final, flow's RC     +0.602 +0.450 +0.563    +0.307 +0.682 +0.360
-final, sign-off RC   +0.568 +0.404 +0.481    +0.256 +0.560 +0.158
-sign-off r023        +0.852 +0.702 +0.716    +0.543 +0.840 +0.413
+final, flow's RC     +0.602 +0.450 +0.558    +0.305 +0.686 +0.374
+final, sign-off RC   +0.568 +0.404 +0.481    +0.246 +0.563 +0.178
+sign-off r025        +0.853 +0.702 +0.716    +0.533 +0.844 +0.433
 ==================== ======================= =======================
 
 In every lane and at every stage the L2 side is set by the drift update into the entries or the bypass register.
 From the ECO stage on, each lane's worst drift path starts at ``l2_kd[0]`` or ``l2_kd[1]``, since kd selects the
 rounding bit ahead of the sum's carry. The drift figures of the ECO stage and the final layout are those of the
-flow's own drift reports. The L1 side is base logic and stays within 14 ps of the base's at the final layout and
+flow's own drift reports. The L1 side is base logic and stays within 13 ps of the base's at the final layout and
 in sign-off.
 
 - ECO stage. With the base cells held, the repair on placement estimates leaves lane 0's drift update at
   -0.312 ns (``l2_kd[0]`` to ``flow_drift[127]``).
 - ECO repair. On the routed wires, extracted with the kit's via resistance and scaled as sign-off scales them, the
-  drift update starts at -0.348, +0.503 and +0.023 ns. The repair frees 66 base cells on the paths under the setup
-  margin and resizes 8 of them, and its report gives +0.169, +0.503 and +0.104 ns before the nets that it changed
+  drift update starts at -0.350, +0.506 and +0.039 ns. The repair frees 66 base cells on the paths under the setup
+  margin and resizes 6 of them, and its report gives +0.168, +0.506 and +0.120 ns before the nets that it changed
   are routed.
-- Final layout. The flow's extraction reads +0.307, +0.682 and +0.360 ns, and the sign-off's extraction 0.05 to
+- Final layout. The flow's extraction reads +0.305, +0.686 and +0.374 ns, and the sign-off's extraction 0.06 to
   0.20 ns less.
 
 The worst loop path of the ECO layout at the slow corner is lane 2's drift update. The lines below are each lane's
-worst loop paths in r023's timing table (lane 1's worst is its L1 side, so its drift update is added)::
+worst loop paths in r025's timing table (lane 1's worst is its L1 side, so its drift update is added)::
 
-    slack  max  setup  0  0.413212  gen_lane[2].u_lane.u_loop.flow_drift[320]$_DFFE_PN0P_/D  gen_lane[2].u_lane.u_loop.l2_kd[1]$_DFF_PN0_/Q
-    slack  max  setup  0  0.542507  gen_lane[0].u_lane.u_loop.flow_drift[127]$_DFFE_PN0P_/D  gen_lane[0].u_lane.u_loop.l2_kd[0]$_DFF_PN0_/Q
-    slack  max  setup  0  0.702476  gen_lane[1].u_lane.u_loop.l2_predicted[38]$_DFF_PN0_/D  gen_lane[1].u_lane.u_loop.l1_bypass$_DFF_PN0_/Q
-    slack  max  setup  0  0.839856  gen_lane[1].u_lane.u_loop.flow_drift[52]$_DFFE_PN0P_/D  gen_lane[1].u_lane.u_loop.l2_kd[0]$_DFF_PN0_/Q
+    slack  max  setup  0  0.432512  gen_lane[2].u_lane.u_loop.flow_drift[320]$_DFFE_PN0P_/D  gen_lane[2].u_lane.u_loop.l2_kd[1]$_DFF_PN0_/Q
+    slack  max  setup  0  0.532801  gen_lane[0].u_lane.u_loop.flow_drift[127]$_DFFE_PN0P_/D  gen_lane[0].u_lane.u_loop.l2_kd[0]$_DFF_PN0_/Q
+    slack  max  setup  0  0.702460  gen_lane[1].u_lane.u_loop.l2_predicted[38]$_DFF_PN0_/D  gen_lane[1].u_lane.u_loop.l1_bypass$_DFF_PN0_/Q
+    slack  max  setup  0  0.844405  gen_lane[1].u_lane.u_loop.flow_drift[52]$_DFFE_PN0P_/D  gen_lane[1].u_lane.u_loop.l2_kd[0]$_DFF_PN0_/Q
 
-The block's worst setup path in r023 is an SRAM read at +0.298 ns, as on the base, and the drift update of lane 2
+The block's worst setup path in r025 is an SRAM read at +0.298 ns, as on the base, and the drift update of lane 2
 comes next. On r019's layout the drift update of lane 2 was the block's worst path. The sign-off's path report
 again holds no loop path.
 
 We took one path report of lane 2's path from the layout's timer on the sign-off's extraction, outside the
-target. It reads +0.158 ns with a launch clock of 2.638 ns, a capture clock of 2.237 ns with 0.171 ns of
-reconvergence pessimism taken back, and 6.69 ns from the clock pin to the entry. After the register and two base
-buffers come 11 new cells (2.28 ns). Two are patch gates of the rounding select (a kd decode and an error bit
+target. It reads +0.178 ns with a launch clock of 2.639 ns, a capture clock of 2.237 ns with 0.171 ns of
+reconvergence pessimism taken back, and 6.66 ns from the clock pin to the entry. After the register and two base
+buffers come 11 new cells (2.26 ns). Two are patch gates of the rounding select (a kd decode and an error bit
 select), and nine were added by the ECO stage's repair. The last 30 cells (3.53 ns) are base cells that the patch
 keeps, the rest of the drift sum, its saturation and the write into the entries.
 
 On the sign-off's extraction the layout's timer reads the drift update 0.25 to 0.29 ns lower than the sign-off's
-table (lane 2 +0.158 against +0.413 ns), in the range of the base's loop groups. The miss that it read in lane 2
+table (lane 2 +0.178 against +0.433 ns), in the range of the base's loop groups. The miss that it read in lane 2
 of r019's layout (-0.134 ns at the entries and -0.153 ns at ``bypass_drift[9]``, where the sign-off read
-+0.173 ns) does not recur on the layout of r023, where both timers pass every lane. The gap itself persists.
++0.173 ns) does not recur on the layouts of r023 and r025, where both timers pass every lane. The gap itself persists.
 
 The first reading timed the layout that r019 signed off, whose patch replaced every changed register's whole fan-in
 cone. The L2 side, again the drift update in every lane, read +0.370, +0.366 and +0.190 ns with the cones placed,
@@ -174,20 +182,20 @@ specification, Tracking loop). On the layout of r018 the worst lane keeps +1.026
 spends it as the sign-off's tables give, with r019's whole-cone patch for comparison:
 
 ====== ==================== ==================== ==================== ==============
-Lane   base, r018           ECO, r019            ECO, r023            spent in r023
+Lane   base, r018           ECO, r019            ECO, r025            spent in r025
 ====== ==================== ==================== ==================== ==============
-0      +1.209 ns            +0.780 ns            +0.543 ns            0.666 ns
-1      +1.866 ns            +0.635 ns            +0.840 ns            1.026 ns
-2      +1.283 ns            +0.173 ns            +0.413 ns            0.870 ns
+0      +1.209 ns            +0.780 ns            +0.533 ns            0.676 ns
+1      +1.866 ns            +0.635 ns            +0.844 ns            1.022 ns
+2      +1.283 ns            +0.173 ns            +0.433 ns            0.850 ns
 ====== ==================== ==================== ==================== ==============
 
-Lane 0 spends less than the reserve. Lanes 1 and 2 spend 0.23 and 0.07 ns beyond it, which the base's slack above
+Lane 0 spends less than the reserve. Lanes 1 and 2 spend 0.22 and 0.05 ns beyond it, which the base's slack above
 the reserve covers, and every lane keeps positive slack. The layout's timer on the sign-off's extraction reads the
-spending within 0.07 ns of the tables (0.717, 1.090 and 0.900 ns), and the flow's final reports within 0.06 ns
-(0.719, 1.064 and 0.826 ns). Against r019's whole cones the patch of r023 leaves lanes 1 and 2 more slack and lane
-0 less.
+spending within 0.07 ns of the tables (0.727, 1.087 and 0.880 ns), and the flow's final reports within 0.05 ns
+(0.721, 1.060 and 0.812 ns). Against r019's whole cones the patch of r025 leaves lanes 1 and 2 more slack and lane
+0 less. On r023's layout the tables gave 0.666, 1.026 and 0.870 ns.
 
-Runs r001 to r023
+Runs r001 to r025
 -----------------
 
 What the earlier runs measured of the loop, from their records. A figure without a lane is the worst of the
@@ -233,18 +241,20 @@ r019   ECO sign-off               +0.858 +0.648 +0.648 +0.780 +0.635 +0.173   +0
 r023   ECO sign-off               +0.852 +0.702 +0.716 +0.543 +0.840 +0.413   +0.543 +0.840 +0.413   patch cut at the drift sum's lowest
                                                                                                      bit, ECO repair with the kit's via
                                                                                                      resistance (ECO, repair)
+r025   ECO sign-off               +0.853 +0.702 +0.716 +0.533 +0.844 +0.433   +0.533 +0.844 +0.433   patch cells in an order that no
+                                                                                                     longer follows the hash seed (ECO)
 ====== ========================== ==================== ====================== ====================== ======================================
 
-The r018, r019 and r023 rows were read by this run from those runs' timing tables. The r017 figure after its fix
-is on the layout that r019 signed off. The r014 and r015 figures are the drift update of lane 2 because the
+The r018, r019, r023 and r025 rows were read by this run from those runs' timing tables. The r017 figure after its
+fix is on the layout that r019 signed off. The r014 and r015 figures are the drift update of lane 2 because the
 records name it as the worst path or the one that binds. Runs r020 to r022 and r024 made no layout.
 
 Not measured or not checked
 ---------------------------
 
 - The loop was not timed by lane before r006, and the L1 side was read only in r001, r004, r008, r009 and
-  r016's trial with the spares at placement. The databases of the runs before r016 are gone, and so is the ECO
-  layout of r019, so their figures can't be read again.
+  r016's trial with the spares at placement. The databases of the runs before r016 are gone, and so are the ECO
+  layouts of r019 and r023, so their figures can't be read again.
 - Only the slow corner, in functional mode, was read. Hold on the loop was not read.
 - The synthesis stage uses the synthesized netlist before the scan swap, with ideal clocks and no wires, so it
   holds neither the scan flops' setup nor any wire.
@@ -256,6 +266,6 @@ Not measured or not checked
 - The gap between our timing and the sign-off's on one extraction was not diagnosed. It is 0.22 to 0.30 ns on
   the loop paths of both revisions. OpenROAD's timer was run on the base's worst loop path alone, in the first
   reading, and not on the ECO layout.
-- The rounding spends more than the 0.8 ns reserve in lanes 1 and 2 (by 0.23 and 0.07 ns in sign-off). The ECO
+- The rounding spends more than the 0.8 ns reserve in lanes 1 and 2 (by 0.22 and 0.05 ns in sign-off). The ECO
   passes because the base kept more than the reserve in those lanes, which the specification does not ask of
   the base.
