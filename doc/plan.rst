@@ -382,22 +382,22 @@ platform's RC settings, a tenth of the kit's. The final extraction and the ECO r
 via resistance. The flow's final report reads its extraction at nominal capacitance at every corner, while sign-off
 extracts again and scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast one. The ECO repair
 reads the extraction scaled as sign-off scales it. The margins stand in for these differences. The figures below
-come from run r021, on the base layout of run r018 unless the ECO layout of run r023 is named.
+come from run r021, on the base layout of run r018 unless the ECO layout of run r025 is named.
 
 - Capacitance, 35%. The repairs aim every net at 65% of its Liberty limit on the global routes, 195 fF for the
   300 fF of a register output. Detailed routing takes the worst net to 247 fF in the flow's extraction, and the
   scaling to 272 fF in sign-off's. The margin leaves 28 fF, and the scaling alone takes 25 fF of it.
 - Wire length, 800 um. A driver whose farthest load lies beyond 800 um is buffered, so that a routed detour round an
   SRAM row cannot double a net's load. Five nets of the final layout still reach further (896 um at most), and
-  seven of the ECO layout (1,201 um at most). The worst slew is 0.274 ns against the 0.595 ns limit of an SRAM
+  seven of the ECO layout (1,200 um at most). The worst slew is 0.274 ns against the 0.595 ns limit of an SRAM
   address pin, so slew does not bind here and the limit serves the load.
 - Setup, 0.1 ns. It stands for what the estimates and the nominal extraction leave out at the slow corner, which is
   the scaling and, in the estimates, the via resistance. Read scaled, as the ECO repair reads it, no endpoint is
   more than 0.033 ns better than in sign-off in either revision, so the margin covers the ECO repair. The flow's
-  final report reads the register read paths up to 0.35 ns better than sign-off (0.41 ns on the ECO layout)
-  through the unscaled capacitance, and they pass on their own slack (0.81 and 0.60 ns in sign-off). No endpoint
-  under 0.5 ns of sign-off slack reads better in the flow. How far the estimates at placement and global routing
-  stand from sign-off has not been measured.
+  final report reads paths of the register core up to 0.35 ns better than sign-off (0.42 ns on the ECO layout)
+  through the unscaled capacitance, and they pass on their own slack (0.81 ns in sign-off on the base, 0.98 and
+  0.62 ns at the two worst of the ECO layout). No endpoint under 0.5 ns of sign-off slack reads better in the
+  flow. How far the estimates at placement and global routing stand from sign-off has not been measured.
 - Hold, 0.05 ns, and 0.1 ns at the SRAM clock pins. It stands for the fast corner's lower capacitance, which makes
   data arrive earlier. Sign-off's worst hold is 0.057 ns (0.063 ns on the ECO layout). The flow reads the worst hold
   36 to 50 ps lower (5 ps on the ECO layout), mostly because the kit's cell Liberty gives pin capacitance as ranges
