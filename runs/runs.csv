@@ -18,8 +18,8 @@ r016,2026-12-26,9065e20,final views (spare gates),3,0.257,0.000,0.025,0,0,399097
 r017,2026-12-26,91d051c,ECO slack check (fixed),3,0.173,0.000,0.058,0,n/a,n/a
 r018,2026-12-26,749778e,sign-off (release; SIGNOFF PASS),3,0.298,0.000,0.057,0,0,3991327
 r019,2026-12-26,749778e,ECO sign-off (release; SIGNOFF PASS),3,0.173,0.000,0.058,0,0,4027855
-r020,2026-12-26,16554c6,loop slack (layouts of r018 and r023; no new layout),3,0.262,n/a,n/a,n/a,n/a,n/a
-r021,2026-12-26,16554c6,flow against sign-off (layouts of r018 and r023; no new layout),3,n/a,n/a,n/a,n/a,n/a,n/a
+r020,2026-12-26,22b4d0c,loop slack (layouts of r018 and r025; no new layout),3,0.262,n/a,n/a,n/a,n/a,n/a
+r021,2026-12-26,22b4d0c,flow against sign-off (layouts of r018 and r025; no new layout),3,n/a,n/a,n/a,n/a,n/a,n/a
 r022,2026-12-26,6c46737,signature history (RTL; all pairs identical),3,n/a,n/a,n/a,n/a,n/a,n/a
 r023,2026-12-26,724024d,ECO sign-off (whole; smaller patch; SIGNOFF PASS),3,0.298,0.000,0.063,0,0,3995622
 r024,2026-12-26,21771d9,hand-off views of the base layout (no new layout),3,n/a,n/a,n/a,n/a,n/a,n/a
