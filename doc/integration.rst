@@ -9,7 +9,7 @@ flow timing analyzer interface. These notes cover what the chip needs to place, 
 
 Figures in these notes come from ``make views``, ``make check-handoff-sdc-open`` and ``make model-figures`` in run r024,
 the hand-off views of the base layout at commit ``21771d9``. That is the routed layout of sign-off run r018, extracted
-again with the kit's via resistance. The ECO revision's figures under Revisions come from run r026. A figure that names
+again with the kit's via resistance. The ECO revision's figures under Revisions come from run r027. A figure that names
 another run comes from that run.
 
 Views
@@ -198,12 +198,15 @@ revision's views into ``build/mfta_eco/views/`` with the same names and checks. 
 collects them with the run records in ``build/handoff/``, beside a list of their sha256 sums. The ECO revision is the
 base layout with the changed logic replaced in place, so the two share the outline, the pins, the supply straps, the
 macro placements and the clock tree. On the present layouts the two abstracts are identical, antenna areas included
-(r026). The chip can take either revision's GDS, netlist, SPEFs and timing models without other changes.
+(r027). The chip can take either revision's GDS, netlist, SPEFs and timing models without other changes.
 
-The ECO revision's figures come from run r026, the hand-off views of the ECO layout at commit ``3c83378``. That is the
-layout of the smaller patch (commit ``6a2f7f6``), which sign-off run r023 passed whole. Its views were built and checked
-as the base's were, each model from its own corner's SPEF, and the figures were read with ``make REVISION=eco
-model-figures``. The table sets them beside the base's figures under Clocks and Port budgets, read in the same way.
+The ECO revision's figures come from run r027, the hand-off views of the ECO layout of run r025 at commit ``22b4d0c``.
+That is the layout of the ordered patch (commit ``a6b5b65``), which sign-off run r025 passed whole. Its views were built
+and checked as the base's were, each model from its own corner's SPEF, and the figures were read with ``make
+REVISION=eco model-figures``. The table sets them beside the base's figures under Clocks and Port budgets, read in the
+same way. An earlier ECO layout, from the patch before its nets were ordered (run r026), gave every figure in this
+section within 1 ps of these, except the ``clk`` minimum period of the slow and fast models (16 and 2 ps longer), and
+its hand-off constraints took ``flow_phase[1154]`` of the same lane for ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +214,13 @@ model-figures``. The table sets them beside the base's figures under Clocks and 
 
    * - Figure
      - Base (r024)
-     - ECO (r026)
+     - ECO (r027)
    * - ``clk`` mean at registers, slow / typical / fast
      - 2.361 / 1.530 / 1.050 ns
-     - 2.359 / 1.529 / 1.050 ns
+     - 2.360 / 1.529 / 1.050 ns
    * - ``clk`` tree min / max, slow
      - 2.083 / 2.526 ns
-     - 2.081 / 2.533 ns
+     - 2.082 / 2.533 ns
    * - ``clk`` tree min / max, typical
      - 1.328 / 1.658 ns
      - 1.327 / 1.667 ns
@@ -226,7 +229,7 @@ model-figures``. The table sets them beside the base's figures under Clocks and 
      - 0.906 / 1.165 ns
    * - ``clk`` minimum period, slow / typical / fast model
      - 7.443 / 4.684 / 3.145 ns
-     - 7.588 / 4.806 / 3.269 ns
+     - 7.572 / 4.805 / 3.267 ns
    * - ``reg_clk`` mean at registers, slow / typical / fast
      - 0.763 / 0.509 / 0.353 ns
      - 0.763 / 0.509 / 0.354 ns
@@ -247,7 +250,7 @@ model-figures``. The table sets them beside the base's figures under Clocks and 
      - 3.933 / 1.530 ns
    * - ``evt_valid``, ``evt_data`` clock-to-output, latest slow / earliest fast
      - 4.407 / 1.340 ns
-     - 4.415 / 1.339 ns
+     - 4.414 / 1.339 ns
    * - ``evt_ready`` setup slow / hold fast
      - 0.223 / 0.604 ns
      - 0.224 / 0.604 ns
@@ -268,11 +271,11 @@ The base's minimum periods at the typical and fast corners were read from the mo
 elsewhere in these notes.
 
 - The ECO's ``clk`` tree reaches its latest register 7 ps later than the base's at the slow corner, while the mean at
-  the registers is 2 ps earlier. The port budgets count from that mean in both revisions.
-- The ECO's slow model gives a minimum period of 7.588 ns for ``clk``, 0.145 ns above the base's and 0.104 ns under the
+  the registers is 1 ps earlier. The port budgets count from that mean in both revisions.
+- The ECO's slow model gives a minimum period of 7.572 ns for ``clk``, 0.129 ns above the base's and 0.120 ns under the
   7.692 ns period. Written from the nominal SPEF, both revisions' slow models give 7.430 ns, so the difference comes
   with the scaled capacitance. We have not traced which path of the ECO sets it. Sign-off timed the ECO layout with
-  +0.298 ns of setup slack (r023).
+  +0.298 ns of setup slack (r025).
 - The ECO asks the chip for less hold time on ``scan_in`` (0.835 against 0.904 ns at the fast corner) and on the
   register port's inputs (0.218 against 0.241 ns). We have not traced which paths moved.
 
@@ -280,13 +283,13 @@ The ECO's slow and fast models were also written once from the nominal SPEF of t
 as for the base (``make REVISION=eco model-figures MODEL_COMPARE=FOLDER``). Against them every figure in the tables
 under Timing models moved as the base's did, to within 1 ps, except the slow ``clk`` tree maximum, which rose by
 0.099 ns where the base's rose by 0.090 ns. The slow latest clock-to-output figures moved by +0.139 to +0.212 ns, and
-the fast earliest ones by -0.023 to -0.079 ns. The slow minimum period of ``clk`` moved by +0.158 ns, against +0.013 ns
+the fast earliest ones by -0.023 to -0.079 ns. The slow minimum period of ``clk`` moved by +0.142 ns, against +0.013 ns
 on the base.
 
 The ECO's hand-off constraints name the same reference registers in both modes, picked as for the base:
-``gen_lane[1].u_lane.u_loop.flow_phase[1154]$_DFFE_PN0P_/CLK`` for ``clk`` (mean at the registers 2.443 / 1.077 ns,
+``gen_lane[1].u_lane.u_loop.flow_phase[1152]$_DFFE_PN0P_/CLK`` for ``clk`` (mean at the registers 2.443 / 1.077 ns,
 slow / fast) and ``u_reg_port.held_wdata[7]$_DFFE_PP_/CLK`` for ``reg_clk`` (0.970 / 0.411 ns). The checks of these
-files gave the following in r026.
+files gave the following in r027.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +303,8 @@ files gave the following in r026.
    * - ``check-handoff-sdc-fails``
      - pass, both cases rejected. The file with the ``reg_ack`` register as reference moved 87 ports by up to 61 ps.
    * - ``check-handoff-sdc-open``, OpenROAD's timer
-     - pass, every port's slack within 0.2 ps of that under the project's constraints in both modes (3 ps allowed).
-       There the sign-off procedure picks ``u_loop.flow_phase[1157]`` of the same lane for ``clk``.
+     - pass, every port's slack within 0.4 ps of that under the project's constraints in both modes (3 ps allowed).
+       There the sign-off procedure picks ``u_loop.flow_phase[1158]`` of the same lane for ``clk``.
    * - ``check-handoff-sdc-open-fails``
      - pass, both cases rejected. The file with the ``reg_ack`` register as reference moved 87 ports by up to
        10.6 ps in slow setup slack and 3.2 ps in slow hold slack, and the fast slacks by less than the 3 ps allowed,
@@ -583,7 +586,7 @@ Sign-off state and open points
 
 Both revisions are signed off: the release sign-off runs r018 (base) and r019 (ECO) ended in SIGNOFF PASS, with the
 project's own checks passing after them. The ECO revision's renewed layout, whose views these notes describe, passed
-a whole sign-off run again (r023). The state of every target is in the README (mfta: media flow timing analyzer,
+a whole sign-off run again (r025). The state of every target is in the README (mfta: media flow timing analyzer,
 Targets and results). For integration the open points are:
 
 - The kit's extra DRC rules and its density rules were not run on the block, as at a release of this size. Density
