@@ -7,6 +7,10 @@ pair, ``VDD`` and ``VSS`` at 1.20 V. Signals use Metal1 to Metal5, the block's g
 left to the chip. The function and the ports are given in the Media flow timing analyzer specification and the Media
 flow timing analyzer interface. These notes cover what the chip needs to place, power, clock and time the block.
 
+These notes go with release 1.0 of both revisions, commit ``22b4d0c``, which run r028 built from a fresh clone and
+signed off (SIGNOFF PASS for ``mfta`` and ``mfta_eco``). Its hand-off files and their sha256 sums are listed in
+runs/r028_handoff.sha256. The layouts of that run are those that the views below were built from, byte for byte.
+
 Figures in these notes come from ``make views``, ``make check-handoff-sdc-open`` and ``make model-figures`` in run r024,
 the hand-off views of the base layout at commit ``21771d9``. That is the routed layout of sign-off run r018, extracted
 again with the kit's via resistance. The ECO revision's figures under Revisions come from run r027. A figure that names

@@ -26,3 +26,4 @@ r024,2026-12-26,21771d9,hand-off views of the base layout (no new layout),3,n/a,
 r026,2026-12-26,3c83378,hand-off views of the ECO layout (no new layout),3,n/a,n/a,n/a,n/a,n/a,n/a
 r025,2026-12-26,22b4d0c,ECO sign-off (whole; ordered patch; SIGNOFF PASS),3,0.298,0.000,0.063,0,0,3995624
 r027,2026-12-26,22b4d0c,hand-off views of the ECO layout of r025 (no new layout),3,n/a,n/a,n/a,n/a,n/a,n/a
+r028,2026-12-26,22b4d0c,release 1.0 (both revisions from a fresh clone; SIGNOFF PASS twice),3,0.298,0.000,0.057,0,0,3991327
