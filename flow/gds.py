@@ -41,7 +41,10 @@ def main():
     for index in list(layout.each_top_cell()):
         if index != top.cell_index():
             layout.delete_cell_rec(index)
-    layout.write(args.gds_file)
+    # No writing time in the library header, so that a rebuild gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds_file, options)
 
     pins = set()
     for index in layout.layer_indexes():
