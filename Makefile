@@ -28,7 +28,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn scan place cts global_route route final gds flow check-floorplan \
+.PHONY: all synth floorplan pdn scan place cts global_route route final gds fill flow check-floorplan \
     check-floorplan-final check-floorplan-fails versions eco-sources FORCE
 all: flow
 
@@ -198,14 +198,59 @@ PYTHON_EXE ?= python3
 KIT_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_CELL_LEF) $(KIT_SRAM_LEF)
 KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 KIT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-GDS := $(BUILD_DIR)/final/$(DESIGN).gds
+UNFILLED_GDS := $(BUILD_DIR)/gds/$(DESIGN).gds
 $(SUMS)/gds: flow/gds.py $(FINAL_DEF) FORCE
 	$(call content_sum)
-$(GDS): $(SUMS)/gds
+$(UNFILLED_GDS): $(SUMS)/gds
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ $(KIT_MAP) --lef $(KIT_LEF) --cells $(KIT_GDS) \
 	    > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1; }
 	@grep '^gds:' $(BUILD_DIR)/logs/gds.log
-gds: $(GDS)
+
+# METAL FILL
+# Rectangles on Metal1 to TopMetal1 in the top cell, after routing and after any ECO; the extraction with
+# fill reads the same rectangles from FILL_BOXES.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+GDS := $(BUILD_DIR)/final/$(DESIGN).gds
+FILL_BOXES := $(BUILD_DIR)/fill/$(DESIGN)_fill.txt
+# One process a layer, each up to 4 GB
+FILL_PROCESSES ?= 6
+$(SUMS)/fill: flow/fill.py $(UNFILLED_GDS) FORCE
+	$(call content_sum)
+$(GDS): $(SUMS)/fill
+	@mkdir -p $(BUILD_DIR)/fill $(BUILD_DIR)/reports
+	$(PYTHON_EXE) flow/fill.py $(UNFILLED_GDS) $@ --kit-drc $(KIT_DRC) --boxes $(FILL_BOXES) --processes $(FILL_PROCESSES) \
+	    --report $(BUILD_DIR)/reports/fill.rpt > $(BUILD_DIR)/logs/fill.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/fill.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/fill.rpt
+$(FILL_BOXES): $(GDS)
+gds: $(UNFILLED_GDS)
+fill: $(GDS)
+
+# GDS REBUILD
+# Both GDS stages again from the same DEF in a folder of their own: every byte must be the same. The failing
+# case writes the unfilled GDS with the library header's times.
+.PHONY: gds-repeat gds-repeat-fails
+GDS_REPEAT := $(BUILD_DIR)/repeat
+write_gds = $(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $(1) $(KIT_MAP) --lef $(KIT_LEF) --cells $(KIT_GDS) $(2) > $(1:.gds=.log) 2>&1 || \
+    { tail -n 20 $(1:.gds=.log); exit 1; }
+same_bytes = if cmp -s $(1) $(2); then sha256sum $(1) $(2); echo "gds repeat PASS: $(notdir $(1)) rebuilt to the same bytes"; \
+    else sha256sum $(1) $(2); echo "gds repeat FAIL: $(2) differs from $(1)"; exit 1; fi
+
+gds-repeat: $(GDS)
+	@rm -rf $(GDS_REPEAT) && mkdir -p $(GDS_REPEAT)
+	@$(call write_gds,$(GDS_REPEAT)/unfilled.gds)
+	@$(PYTHON_EXE) flow/fill.py $(GDS_REPEAT)/unfilled.gds $(GDS_REPEAT)/final.gds --kit-drc $(KIT_DRC) \
+	    --boxes $(GDS_REPEAT)/fill.txt --processes $(FILL_PROCESSES) --report $(GDS_REPEAT)/fill.rpt > $(GDS_REPEAT)/fill.log 2>&1 || \
+	    { tail -n 20 $(GDS_REPEAT)/fill.log; exit 1; }
+	@$(call same_bytes,$(UNFILLED_GDS),$(GDS_REPEAT)/unfilled.gds)
+	@$(call same_bytes,$(GDS),$(GDS_REPEAT)/final.gds)
+
+gds-repeat-fails: $(UNFILLED_GDS)
+	@rm -rf $(GDS_REPEAT)_bad && mkdir -p $(GDS_REPEAT)_bad
+	@$(call write_gds,$(GDS_REPEAT)_bad/unfilled.gds,--time-stamps)
+	@if ( $(call same_bytes,$(UNFILLED_GDS),$(GDS_REPEAT)_bad/unfilled.gds) ) > $(GDS_REPEAT)_bad/check.log; then \
+	    cat $(GDS_REPEAT)_bad/check.log; echo "the rebuild check passed a GDS with its times"; exit 1; fi
+	@grep '^gds repeat FAIL' $(GDS_REPEAT)_bad/check.log && echo "the rebuild check rejected a GDS with its times"
 
 flow: $(GDS)
 
@@ -468,4 +513,5 @@ picture-fails: $(FINAL_DEF)
 include flow/handoff.mk
 include flow/closure.mk
 include flow/correlation.mk
+include flow/fill.mk
 include tests/history.mk

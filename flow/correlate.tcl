@@ -77,6 +77,20 @@ close $endpoints
 # L2 DRIFT UPDATE
 report_drift_slack $folder/$mode.$cell_corner.drift
 
+# SRAM READ PATHS
+# The worst path from each SRAM's read data, setup and hold.
+set srams [get_cells -hierarchical -filter "ref_name == $sram_master"]
+if {![llength $srams]} { error "correlation: no SRAM in the design" }
+foreach sram $srams {
+    set outputs [get_pins -of_objects $sram -filter "direction == output"]
+    foreach {check name} {max setup min hold} {
+        set path [lindex [find_timing_paths -through $outputs -path_delay $check -group_path_count 1] 0]
+        if {$path eq ""} { error "correlation: no $name path from [get_full_name $sram]" }
+        result sram_read $name [format %.4f [get_property $path slack]] [get_full_name $sram] \
+            [get_full_name [get_property $path endpoint]]
+    }
+}
+
 # FARTHEST LOADS
 # The repairs bound the distance from a driver to each of its loads. For every signal net, the largest
 # such distance between pin centres, and for the farthest one its routed length.

@@ -11,6 +11,7 @@ def main():
     parser.add_argument("map_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cells", nargs="+", required=True)
+    parser.add_argument("--time-stamps", action="store_true", help="write the header's times, for the rebuild check's failing case")
     args = parser.parse_args()
 
     # DEF with every macro as an empty cell of its FOREIGN name
@@ -43,7 +44,7 @@ def main():
             layout.delete_cell_rec(index)
     # No writing time in the library header, so that a rebuild gives the same bytes
     options = db.SaveLayoutOptions()
-    options.gds2_write_timestamps = False
+    options.gds2_write_timestamps = args.time_stamps
     layout.write(args.gds_file, options)
 
     pins = set()
