@@ -479,6 +479,13 @@ ci-revision: eco-bench flow eco-patch-fails check-flow check-eco-frozen check-ec
 eco-bench: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_eco_bench
 
+# MUTANT PROOFS
+# The surviving control mutants side by side with the unmutated units in formal checks, each with a caught
+# mutant that must fail (doc/verification.rst, Mutants). It fails while any check is undecided.
+.PHONY: mutant-proofs
+mutant-proofs:
+	sh tb/mutants/prove.sh build/mutant_proofs
+
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks.
 .PHONY: signoff picture

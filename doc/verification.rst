@@ -24,10 +24,12 @@ Run                 What it covers
 ``sameflow``        one flow every two cycles, adjacent bins of one word in consecutive frames, a
                     neighbour read after a record, an initialisation followed at once by a record
 ``races``           host reads, clears and reconfiguration against records, every order the interface
-                    allows
+                    allows, and rate writes and reads of lane 1 against that lane's own records
 ``events``          event back pressure and queue overflow, with drops matched against the model
 ``core_reset``      ``rst_n`` in mid-traffic and in each cycle of a read, an access in the first cycle
-                    after it, every register of every flow read back after it
+                    after it, every register of every flow read back after it, and ``rst_n`` in each
+                    cycle of one record's histogram read-modify-write in every lane, followed by
+                    traffic on that flow and a read of all 96 of its bins
 ``reg_reset``       ``reg_rst_n`` in mid-traffic, during a whole-engine clear and in each cycle of an
                     access, with a slow host
 ``reset_min``       both resets at their minimum lengths, alone and together, from a random state
@@ -39,20 +41,65 @@ branch coverage (99.6% and 99.1% in the function run of commit ``1f516ee``) and 
 Mutants
 -------
 
-With the default draw every mutant is caught but three control mutants, which the bars allow. We believe none of the
-three can change a port value under legal use, from reading the RTL and from scratch runs with the mutation forced.
-None of these claims rests on a proof.
+With the default draw every mutant is caught but three control mutants, which the bars allow. The runs named
+below reach each of them, as prints in a scratch copy of the RTL with the mutation in the named instance showed,
+and with the mutation made by hand every run passed in Verilator and in the four-state simulator. For 107 we have a
+proof that no port shows it. For 105 and 106 the proof is open, and the reason in the table rests on reading the
+RTL.
 
-========================================================= =================================================================
-Survivor                                                  Why no port shows it
-========================================================= =================================================================
-engine ``op_busy_q`` without reset                        one extra gated edge after the reset loads only registers that the
-                                                          first clear word reloads before any read
-engine ``op_write_q`` without reset                       SRAM writes of an old word in the first cycles after the reset,
-                                                          which the post-reset clear overwrites before any read
-lane 1 ``rate_write`` on the inverted issue flag          rewrites the rate with the held operation's unchanged value; the
-                                                          commit lands one cycle late, two cycles before any use
-========================================================= =================================================================
+=============================== ========================= ====================================================
+Survivor                        Run that reaches it       Why no port shows it
+=============================== ========================= ====================================================
+105, engine ``op_busy_q``       ``core_reset`` (lane 1    one extra gated edge after the reset loads only
+without reset                   engine 0 busy at 3 of 44  registers that the first clear word loads again
+                                resets), ``reset_min``    before they are read
+                                (1 of 41)
+106, engine ``op_write_q``      ``core_reset`` (lane 0    the stale write flag writes the old word to its old
+without reset                   engine 2, 12 stale SRAM   address in the first frames after the reset, and
+                                writes after 2 of 44      the clear after the reset writes that word again
+                                resets), ``reset_min``    before any read
+                                (6 after 1 of 41)
+107, lane 1 ``rate_write`` on   ``races`` (the rates      the rate is committed one lane clock later, in the
+the inverted issue flag         differ in 26 cycles, the  second cycle of the write's frame, and the held
+                                multiply operand never)   operation then writes the same value again until
+                                                          the next one (proved)
+=============================== ========================= ====================================================
+
+The checks are in tb/mutants, run by ``prove.sh`` from the project's root with SBY. Each puts the unmutated and
+the mutated module side by side, fed alike, and runs once more on a mutant that the testbench catches, where it
+must fail.
+
+=========================== ============== =====================================================================
+Check                       Result         What it shows
+=========================== ============== =====================================================================
+``rate_unit_issue``         proved         107: the multiply operand, the host read data and, outside the cycle
+                            (k-induction)  after a write, the rates agree at every lane clock edge, given the
+                                           lane's host fields. The rates reach the rest of the converter only
+                                           through the first two.
+``rate_lane_lane``          proved (PDR)   lane 1 from a core reset, every input free: the host fields name at
+                                           most one rate word, are zero in reset, change only into a host slot
+                                           or into fields that name no rate, and stay for the edge after a write
+                                           slot, which has no slot and ``frame_phase`` high
+``engine_reset_busy``,      undecided      105 and 106 in lane 1 and lane 0 from a core reset, every input free
+``engine_reset_write``      (PDR, 1800 s)  but that no record and no host operation reaches the lane before its
+                                           clear ends. Both forms read one free SRAM word, and the checks are
+                                           that their reads and writes are alike, apart from writes of the
+                                           mutated form alone, that no read meets a word where the two memories
+                                           may differ (one free word watched), and that the read data agree
+                                           whenever the lane finishes a histogram read. Each stopped at 1800 s
+                                           with 12 of its 19 assertions proved: in every engine the reads of
+                                           both forms are alike, and every write of the unmutated form is made
+                                           by the mutated one at the same address. The written data, the
+                                           watched word and the read data are open.
+=========================== ============== =====================================================================
+
+The bad cases are mutant 104 (the rate holding register written at every edge) for ``rate_unit_holding_bad``,
+mutant 25 with mutant 21 (a host slot in every cycle that takes no host operation, and a clear after reset of one
+word, so that host operations come within the bounded depth) for ``rate_lane_slot_bad``, and mutant 101 (the
+engine's clock gate enable inverted) for ``engine_reset_gate_bad``. Each fails with a trace. While the engine
+checks are open, ``prove.sh`` ends with a failure, after about 35 minutes on four cores. The checks rest on a
+model of the kit's latch clock gate written from its simulation model, and the engine checks on free loop samples,
+which cover every operation that the bin stage can make. Scan mode is not covered.
 
 A second draw (``--seed 2``) catches 25 of 30 over all modules, under the bar of 26. Its five survivors are of the
 same kind: the intake's valid flag without reset (``rec_ready`` is already low), the lane clock gate's test pin
@@ -96,6 +143,7 @@ Known gaps
 - The ECO revision's bench is a patch of the base's, so a change of the base bench must be carried into
   eco/bench.patch, and eco/signatures.txt made again with the patched script.
 - No stuck-at fault simulation was run on either revision. Scan is tested by shifting through the chains only.
+- That mutants 105 and 106 change no port is not proved (see Mutants).
 
 Project checks
 --------------

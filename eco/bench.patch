@@ -372,7 +372,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        reg_read(ADDR_CONTROL, data);
        for (int i = 0; i < 2; i++) begin
          lane = rng.below(lanes);
-@@ -2282,6 +2510,8 @@
+@@ -2298,6 +2526,8 @@
        // freeze against records: a wider window, since the control register crosses without the lane
        for (int trial = 0; trial < 8; trial++)
          race_trial(0, 1, 1, ADDR_CONTROL, trial % 2 ? 32'h0 : 32'h1, trial % 8 - 6, 4, 2, "freeze", 30);
@@ -381,7 +381,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        reg_write(ADDR_CONTROL, 0);
  
        // counters read and cleared under traffic, checked against their windows
-@@ -2545,6 +2775,7 @@
+@@ -2602,6 +2832,7 @@
        int        length;
  
        // mid-traffic, then a histogram read of a last cleared word in the first cycle after the reset
@@ -389,7 +389,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        random_setup(8);
  
        // every flow of every lane holds state before the reset
-@@ -2720,6 +2951,7 @@
+@@ -2779,6 +3010,7 @@
        int        length;
  
        // rst_n alone at four cycles, with a write in flight
@@ -397,7 +397,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        random_setup(8);
        random_start();
        value = rng.next32();
-@@ -2740,6 +2972,7 @@
+@@ -2799,6 +3031,7 @@
  
        // reg_rst_n alone at two cycles: the core keeps its state and the traffic goes on
        quiesce();
@@ -405,7 +405,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        random_setup(8);
        random_start();
        old_value = sb.model.reg_read(ADDR_SCRATCH);
-@@ -2756,6 +2989,7 @@
+@@ -2815,6 +3048,7 @@
        else if (data !== old_value)
          fail($sformatf("SCRATCH reads %h after reg_rst_n, neither %h nor %h", data, old_value, value));
        account(0, ADDR_SCRATCH, 0, data);

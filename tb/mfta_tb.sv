@@ -2274,6 +2274,22 @@ module mfta_tb;
                    trial % 8 - 4, 3, 2, "shift write");
       end
 
+      // rate writes and reads on lane 1 against its own records, every record with its own RTP timestamp
+      set_class(1, 1, HZ_48K, gain_word(3, 12), shift_word(22, 4, 14), thresh_word(0, 0, 8, 5, 0, 0));
+      set_source(1, 4, HZ_48K, 20, 1, 4000, 1, 20_000);
+      set_flow(1, 4, 1, 1);
+      send_source(1, 4, 6);
+      quiesce();
+      for (int trial = 0; trial < 8; trial++) begin
+        reg_write(class_addr(1, 1, RATE_LO), rate_of(HZ_48K + 1 + trial)[31:0]);
+        race_trial(1, 4, 1, class_addr(1, 1, RATE_HI), rate_of(HZ_48K + 1 + trial)[63:32], trial - 4, 3, 2,
+                   "lane 1 rate write");
+        race_trial(1, 4, 0, class_addr(1, 1, trial % 2 ? RATE_LO : RATE_HI), 0, 3 - trial, 3, 2, "lane 1 rate read");
+      end
+      for (int trial = 0; trial < 4; trial++)
+        race_trial(1, 4, 1, class_addr(1, 1, RATE_LO), rng.next32(), trial * 2 - 4, 3, 2, "lane 1 rate holding write");
+      set_rate(1, 1, rate_of(HZ_48K));
+
       // a whole-lane clear holds the queue behind 512 clear words
       for (int trial = 0; trial < 2; trial++)
         race_trial(0, 1, 1, lane_base(0), clear_word(trial ? 3'b101 : 3'b111, 1, 0), trial * 6 - 3, 4, 2,
@@ -2538,6 +2554,47 @@ module mfta_tb;
       length = int'(cycle - start) + 2;
     endtask
 
+    // Every bin of one flow in each engine of every lane
+    task read_flow_all_bins(int flow);
+      bit [31:0] data;
+      for (int lane = 0; lane < lanes; lane++)
+        for (int engine = 0; engine < 3; engine++)
+          for (int bin = 0; bin < 32; bin++)
+            reg_read(hist_addr(lane, engine, flow, bin), data);
+    endtask
+
+    // rst_n in each cycle of the histogram read-modify-write of one record a lane. The flows then carry traffic
+    // again and every bin of them is read, so a count that the cut write left behind the clear would show.
+    task core_reset_in_engines();
+      longint released;
+      ctl.gen_mode = GEN_NONE;
+      for (int offset = 10; offset < 18; offset++) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          set_class(lane, 0, HZ_90K, gain_word(3, 13), shift_word(20, 2, 12), 0);
+          set_source(lane, 5, HZ_90K, 30, 1, 4000, 1, 20_000 + 3000 * lane);
+          set_flow(lane, 5, 1, 0);
+          send_source(lane, 5, 2);
+        end
+        quiesce();
+
+        // one tracked record a lane, the reset while its engines are busy
+        for (int lane = 0; lane < lanes; lane++)
+          send(source_record(lane, 5));
+        wait_sent();
+        wait_clk(offset);
+        core_reset_assert(4, released);
+        wait_ready(released);
+
+        for (int lane = 0; lane < lanes; lane++) begin
+          set_class(lane, 0, HZ_90K, gain_word(3, 13), shift_word(20, 2, 12), 0);
+          set_flow(lane, 5, 1, 0);
+          send_source(lane, 5, 3);
+        end
+        quiesce();
+        read_flow_all_bins(5);
+      end
+    endtask
+
     task test_core_reset();
       longint    released;
       bit [31:0] data;
@@ -2579,6 +2636,8 @@ module mfta_tb;
       random_setup(6);
       run_random(30, 0);
       quiesce();
+
+      core_reset_in_engines();
 
       // reset during an access to the core register file, then to a lane register
       ctl.gen_mode = GEN_NONE;
