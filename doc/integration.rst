@@ -29,7 +29,7 @@ them in a fresh session (``make check-views`` and ``make check-handoff-sdc``).
    * - File
      - Contents
    * - ``mfta.gds``
-     - final layout, with the cells and SRAMs merged in
+     - final layout, with the cells and SRAMs merged in and the block's metal fill (datatype 22) in its top cell
    * - ``mfta.lef``
      - abstract with pins, supply pins on TopMetal1 and obstructions
    * - ``mfta.v``
@@ -64,6 +64,9 @@ above those of sign-off's extraction in run r018. We have not compared the whole
 flow extracts with the kit's via resistance (20 ohm on Via1 to Via4 and 4 ohm on TopVia1, as sign-off sets it). Before
 it, the settings for the placement estimates left a tenth of that in the extraction (run r021), and so in the SPEF of
 the release's hand-off.
+
+The SPEFs hold no fill, as sign-off's extraction holds none. The fill's load was bounded separately (Metal fill
+below).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -446,6 +449,34 @@ the block's own drop stays under 1% of 1.20 V even when each strap is fed only a
 which leaves most of the limit to the chip. A TopMetal2 grid that crosses every strap feeds it along its length and
 lowers that figure. The sign-off run r018 gave a static drop of 0.07% on ``VDD`` and 0.06% on ``VSS`` with ideal
 supplies at the TopMetal1 pins, at the workload's 80 mW.
+
+Metal fill
+----------
+
+The block's GDS carries its own metal fill on Metal1 to Metal5 and TopMetal1 (Media flow timing analyzer
+specification, Metal fill). The chip's fill must stay out of the block's outline on those layers, and TopMetal2 over
+the block is the chip's to use and fill. There is no fill over the SRAMs and 2 um around them, within 5 um of a pin,
+or in a 2 um band along the block's edge, so the chip's wires can reach the pins at the kit's spacing. Fill is
+floating, and LVS passes with it (run r030).
+
+With its fill, the block's global densities are the following, in % of its outline (run r030). The kit's window rules
+on the filled layers pass in run r031.
+
+=========== ======= ======= ======= ======= ======= ========== ========== ======= =========
+Layer       Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2  Activ   GatPoly
+=========== ======= ======= ======= ======= ======= ========== ========== ======= =========
+Base        41.4    35.9    35.8    49.3    43.5    35.1       0          34.1    22.3
+Kit's range 35-60   35-60   35-60   35-60   35-60   25-70      25-70      35-55   15 min.
+=========== ======= ======= ======= ======= ======= ========== ========== ======= =========
+
+Two of the kit's global rules can only be met by the chip. TopMetal2 (TM2.c) is the chip's layer. Activ (AFil.g)
+stands at 34.1% against 35% because the block fills no front-end layers. Over a chip, the chip's own Activ fill
+meets it: the block needs 0.06 mm2 more Activ, about 1% of its area, from the area around it.
+
+The SPEFs and models do not include the fill's load. We bounded it by extracting the fill as a grounded net: it adds
+12.4% to the nominal capacitance of the nets, and the worst setup slack at the slow corner stays positive in both
+revisions (+0.123 ns in the base and +0.007 ns in the ECO revision, the flow's own timer, run r030). The port paths in the
+models were not timed again with fill.
 
 Clocks
 ------

@@ -360,6 +360,63 @@ The grid has Metal1 rails, Metal5 horizontal straps that also cross the SRAM sup
 pins on Metal4, TopMetal1 vertical straps and block supply pins on TopMetal1. TopMetal2 carries nothing of ours. Static
 IR drop stays within 2.5% on each rail. Signals route on Metal1 to Metal5.
 
+Metal fill
+----------
+
+The block fills its own metal layers, Metal1 to Metal5 and TopMetal1, in a stage after routing (flow/fill.py,
+``make fill``). The GDS stage writes the routed layout without fill, and the fill stage adds the fill to the top cell
+as filler shapes (datatype 22) and writes the final GDS. Fill is the free area of each layer, cut into tiles by a grid
+of gaps anchored at the die's corner, and each piece is taken as rectangles no narrower than the kit's smallest
+filler. The stage reads the filler rules from the kit's rule decks in place and stops if a setting breaks one.
+
+========== ================== ======= ======= ==============================================
+Layer      Spacing to metal   Tile    Gap     Kit's filler rules (width, space, to metal)
+========== ================== ======= ======= ==============================================
+Metal1-5   0.6 um             4.8 um  0.6 um  1.0 to 5.0 um, at least 0.42 um, at least 0.42 um
+TopMetal1  4.0 um             8.0 um  3.0 um  5.0 to 10.0 um, at least 3.0 um, at least 3.0 um
+========== ================== ======= ======= ==============================================
+
+Fill is kept out of these places:
+
+- the SRAMs and 2 um around them, on every layer, because their metal and its density are the kit's own layout;
+- 5 um around the block's pins and a 2 um band along the die's edge, where the chip's wires reach the pins;
+- TopMetal2, which is the chip's.
+
+The spacing to the block's own metal is above the kit's 0.42 um and more than twice the space between neighbouring
+tracks (0.22 to 0.28 um), to limit the coupling that fill adds to a signal wire. It is as small as it can be while
+Metal2 and Metal3, the most routed layers, still reach the kit's global density of 35% (35.9% and 35.8%). No net
+needed a keep-out of its own, since every path keeps positive slack with the fill's load (see Timing with fill
+below).
+
+Fill on each layer follows from that layer's drawn shapes alone, on a grid that does not move. A later metal-only
+change is made on the routed database, before fill, and the stage runs again: on the layers that the change
+touches, the fill clears the spacing around every new wire, and the fill of the other layers stays the same piece
+for piece. The ECO revision is filled the same way after its change.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed database, which holds no fill. ``make fill-timing`` extracts the final database again
+with every fill rectangle as a wire of one grounded net, which bounds the load of floating fill from above, and
+times both extractions with the capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the
+fast one). It fails on any negative slack with fill. The fill adds 12.4% to the nominal capacitance of all nets, and
+a third of the nets gain more than the 12% that the slow corner's scaling allows, so the scaling does not cover the
+fill. The figures below are the flow's own timer, in ns, from run r030.
+
+=================================== ================= ================= =================
+Worst slack                         Base, unfilled    Base, with fill   ECO, with fill
+=================================== ================= ================= =================
+setup, func, slow                   +0.249            +0.123            +0.007
+hold, func and shift, fast          +0.021            +0.034            +0.058
+SRAM read, setup at slow            +0.265            +0.281            +0.281
+loop L1 side, worst lane, slow      +0.307            +0.191            +0.191
+loop L2 side, worst lane, slow      +0.731            +0.524            +0.007
+drift update, worst lane, slow      +0.895            +0.819            +0.007
+=================================== ================= ================= =================
+
+The ECO revision's worst path with fill is lane 2's drift update, whose rounding spent the drift reserve. The
+flow's timer reads that path 0.31 ns lower than sign-off's timing table does without fill (+0.433 ns, run r020).
+
 Timing budget
 -------------
 

@@ -1,5 +1,4 @@
 source flow/settings.tcl
-set_thread_count $threads
 
 # FILL AS A GROUNDED NET
 # The extraction sees only nets of the database, so the fill rectangles join it as the wires of one ground
