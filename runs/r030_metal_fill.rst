@@ -52,8 +52,9 @@ into tiles gave the density, but the first version kept each tile's piece as a p
 sizing down and up. A run of the kit's decks on a 450 um corner of that layout found MxFil.a1 (width under 1.0 um)
 and MxFil.b (fill space under 0.42 um) inside the corner, where two parts of one piece met at a corner or a short
 neck. The stage now takes every piece as rectangles at least 1.0 um wide and 0.6 um apart and drops the smaller of
-any two that still come closer. The same corner had no filler marker after the change. Run r031 checks the whole
-layout.
+any two that still come closer. After the change neither that corner nor a 600 um square in lane 0's band (x 700
+to 1300 um, y 300 to 900 um, 269 filler markers before) had a marker inside it, the crop's cut edges aside. Run r031
+checks the whole layout.
 
 LVS with fill
 -------------
