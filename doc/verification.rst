@@ -43,21 +43,20 @@ Mutants
 
 With the default draw every mutant is caught but three control mutants, which the bars allow. The runs named
 below reach each of them, as prints in a scratch copy of the RTL with the mutation in the named instance showed,
-and with the mutation made by hand every run passed in Verilator and in the four-state simulator. For 107 we have a
-proof that no port shows it. For 105 and 106 the proof is open, and the reason in the table rests on reading the
-RTL.
+and with the mutation made by hand every run passed in Verilator and in the four-state simulator. For each of them
+we have a proof that no port shows it.
 
 =============================== ========================= ====================================================
 Survivor                        Run that reaches it       Why no port shows it
 =============================== ========================= ====================================================
 105, engine ``op_busy_q``       ``core_reset`` (lane 1    one extra gated edge after the reset loads only
-without reset                   engine 0 busy at 3 of 44  registers that the first clear word loads again
-                                resets), ``reset_min``    before they are read
+without reset                   engine 0 busy at 3 of 44  registers that the first clear words load again
+                                resets), ``reset_min``    before they are read (proved)
                                 (1 of 41)
 106, engine ``op_write_q``      ``core_reset`` (lane 0    the stale write flag writes the old word to its old
 without reset                   engine 2, 12 stale SRAM   address in the first frames after the reset, and
                                 writes after 2 of 44      the clear after the reset writes that word again
-                                resets), ``reset_min``    before any read
+                                resets), ``reset_min``    before any read (proved)
                                 (6 after 1 of 41)
 107, lane 1 ``rate_write`` on   ``races`` (the rates      the rate is committed one lane clock later, in the
 the inverted issue flag         differ in 26 cycles, the  second cycle of the write's frame, and the held
@@ -80,26 +79,59 @@ Check                       Result         What it shows
                                            most one rate word, are zero in reset, change only into a host slot
                                            or into fields that name no rate, and stay for the edge after a write
                                            slot, which has no slot and ``frame_phase`` high
-``engine_reset_busy``,      undecided      105 and 106 in lane 1 and lane 0 from a core reset, every input free
-``engine_reset_write``      (PDR, 1800 s)  but that no record and no host operation reaches the lane before its
-                                           clear ends. Both forms read one free SRAM word, and the checks are
-                                           that their reads and writes are alike, apart from writes of the
-                                           mutated form alone, that no read meets a word where the two memories
-                                           may differ (one free word watched), and that the read data agree
-                                           whenever the lane finishes a histogram read. Each stopped at 1800 s
-                                           with 12 of its 19 assertions proved: in every engine the reads of
-                                           both forms are alike, and every write of the unmutated form is made
-                                           by the mutated one at the same address. The written data, the
-                                           watched word and the read data are open.
+``engine_reset_busy_base``  proved (BMC,   105 in lane 1, the mutated form in all three engines, from a core
+                            74 steps)      reset, every input free but that no record and no host operation
+                                           reaches the lane before its clear ends. Both forms read one free SRAM
+                                           word. The checks are that their reads and writes are alike, apart
+                                           from writes of the mutated form alone, that no read meets a word
+                                           where the two memories may differ (one free word watched), and that
+                                           the read data agree whenever the lane finishes a histogram read.
+``engine_reset_busy_step``  proved         the induction step of the same check
+                            (induction
+                            step, depth
+                            24)
+``engine_reset_write_base`` proved (BMC,   106 in lane 0, as ``engine_reset_busy_base``
+                            74 steps)
+``engine_reset_write_step`` proved         the induction step of the same check
+                            (induction
+                            step, depth
+                            24)
 =========================== ============== =====================================================================
 
 The bad cases are mutant 104 (the rate holding register written at every edge) for ``rate_unit_holding_bad``,
 mutant 25 with mutant 21 (a host slot in every cycle that takes no host operation, and a clear after reset of one
-word, so that host operations come within the bounded depth) for ``rate_lane_slot_bad``, and mutant 101 (the
-engine's clock gate enable inverted) for ``engine_reset_gate_bad``. Each fails with a trace. While the engine
-checks are open, ``prove.sh`` ends with a failure, after about 35 minutes on four cores. The checks rest on a
-model of the kit's latch clock gate written from its simulation model, and the engine checks on free loop samples,
-which cover every operation that the bin stage can make. Scan mode is not covered.
+word, so that host operations come within the bounded depth) for ``rate_lane_slot_bad``, mutant 101 (the
+engine's clock gate enable inverted) for ``engine_reset_gate_bad_base`` and mutant 3 (the engine's ``op_clear_q``
+stuck at 1) for ``engine_reset_clear_bad_step``. Each fails with a trace. ``prove.sh`` passes. Its run for this
+section took 17 minutes on four cores, 11 of them in the engine's base runs. The checks rest on a model of
+the kit's latch clock gate written from its simulation model, and the engine checks on free loop samples, which
+cover every operation that the bin stage can make. Scan mode is not covered.
+
+The engine checks are one k-induction in two runs, because the clear after reset takes 512 frames, far beyond a
+bounded check, and the states before its third word cannot be described simply. Each base run starts from the reset
+with every register that has no reset free in each form and the watched word's mark free, so it also stands for a
+reset that comes later. It checks every assertion for 74 steps (37 cycles) and, from cycle 24 on, the invariant
+below. Each step run checks the induction step alone: from any 24 steps (12 cycles) in which every assertion and the
+invariant hold, they hold in the next. SBY reports such a run as UNKNOWN for want of a base case, so ``prove.sh``
+reads the result from the engine's summary line. The invariant is:
+
+- both forms hold the same value in every engine register and gate latch;
+- the lane's reset synchronizer has released;
+- until the clear ends, the lane clock runs and no host operation, record or sample is in flight, every operation
+  in cycles 0 to 9 is a clear word, they fill every other cycle from the newest one to cycle 13 in step with
+  ``frame_phase``, each carries the word after the one ahead of it, the words that have left cycle 9 and the words
+  in flight add up to the issue's next word, and only word 511 is marked last;
+- a watched word marked as different is at most three words behind the words that have left cycle 9, and no word
+  is marked once the clear has ended.
+
+The depth covers the way of a word from cycle 9 to its write in cycle 13. Under mutant 101 the gate enables of the
+two forms differ after every edge, so no 24 steps hold the invariant and the step has nothing to check. The step's
+bad case is therefore mutant 3, under which both forms agree through the clear, and the step fails at the first
+count after it. A solver step is one clock phase, and a helper in the Verilog front end assumes that the clock
+changes at every step, because steps without an edge would repeat states without end. The same helper gives the free
+SRAM word and the watched word. The SystemVerilog front end drops the ``anyseq`` and ``anyconst`` attributes, so in
+the earlier form of these checks each form read its own SRAM word and the watched word changed at every step.
+
 
 A second draw (``--seed 2``) catches 25 of 30 over all modules, under the bar of 26. Its five survivors are of the
 same kind: the intake's valid flag without reset (``rec_ready`` is already low), the lane clock gate's test pin
@@ -143,7 +175,8 @@ Known gaps
 - The ECO revision's bench is a patch of the base's, so a change of the base bench must be carried into
   eco/bench.patch, and eco/signatures.txt made again with the patched script.
 - No stuck-at fault simulation was run on either revision. Scan is tested by shifting through the chains only.
-- That mutants 105 and 106 change no port is not proved (see Mutants).
+- The engine proofs run one reset. That a later one is covered rests on the base runs starting from free registers
+  and a free watched mark, and is not checked by a run of its own. They cover functional mode only.
 
 Project checks
 --------------

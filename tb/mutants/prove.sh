@@ -38,7 +38,7 @@ mutate mfta_issue.sv issue_slot.sv mfta_issue mfta_issue \
     "host_slot <= take_host & ~decoded_clear;@@host_slot <= ~take_host & ~decoded_clear;" \
     "clear_active <= ~clear_last;@@clear_active <= clear_last;"
 
-# histogram engine: unmutated, mutants 105 and 106 and the caught mutant 101, each reading a shared SRAM word
+# histogram engine: unmutated, mutants 105 and 106 and the caught mutants 101 and 3, each reading a shared SRAM word
 memory="logic [63:0] sram_dout;@@logic [63:0] sram_dout;\n  assign sram_dout = memory_word;"
 port="  input  logic        op_next_valid,@@  input  logic [63:0] memory_word,\n  input  logic        op_next_valid,"
 dout=".dout (sram_dout)@@.dout ()"
@@ -49,16 +49,27 @@ mutate mfta_hist_engine.sv engine_write.sv mfta_hist_engine mfta_hist_engine_mut
     "      op_write_q <= 1'b0;@@"
 mutate mfta_hist_engine.sv engine_gate.sv mfta_hist_engine mfta_hist_engine_mutated "$memory" "$port" "$dout" \
     "gate_enable_q <= op_next_valid | (frame_phase & op_busy_q);@@gate_enable_q <= ~(op_next_valid | (frame_phase & op_busy_q));"
+mutate mfta_hist_engine.sv engine_clear.sv mfta_hist_engine mfta_hist_engine_mutated "$memory" "$port" "$dout" \
+    "    op_clear_q <= op_clear;@@    op_clear_q <= 1'b1;"
 
 status=0
 for check in ${CHECKS:-rate_unit rate_lane engine_reset}; do
     sby -j 4 -f $check.sby > $check.log 2>&1 || true
 done
+# An induction step alone ends UNKNOWN in SBY, so its result is read from the engine's summary line.
 for task in rate_unit_issue:PASS rate_unit_holding_bad:FAIL rate_lane_lane:PASS rate_lane_slot_bad:FAIL \
-            engine_reset_busy:PASS engine_reset_write:PASS engine_reset_gate_bad:FAIL; do
+            engine_reset_busy_base:PASS engine_reset_busy_step:PASS engine_reset_write_base:PASS \
+            engine_reset_write_step:PASS engine_reset_gate_bad_base:FAIL engine_reset_clear_bad_step:FAIL; do
     name=${task%%:*}
     expected=${task#*:}
-    seen=$(cat $name/status 2>/dev/null | cut -d ' ' -f 1)
+    case $name in
+    *_step)
+        seen=$(sed -n 's/.* returned \(pass\|FAIL\) for induction$/\1/p' $name/logfile.txt 2>/dev/null | tr a-z A-Z)
+        ;;
+    *)
+        seen=$(cat $name/status 2>/dev/null | cut -d ' ' -f 1)
+        ;;
+    esac
     echo "$name: $seen (expected $expected)"
     if [ "$seen" != "$expected" ]; then
         status=1
