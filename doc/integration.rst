@@ -7,9 +7,11 @@ pair, ``VDD`` and ``VSS`` at 1.20 V. Signals use Metal1 to Metal5, the block's g
 left to the chip. The function and the ports are given in the Media flow timing analyzer specification and the Media
 flow timing analyzer interface. These notes cover what the chip needs to place, power, clock and time the block.
 
-These notes go with release 1.0 of both revisions, commit ``22b4d0c``, which run r028 built from a fresh clone and
+These notes go with release 1.1 of both revisions, commit ``6c0148c``, which run r033 built from a fresh clone and
 signed off (SIGNOFF PASS for ``mfta`` and ``mfta_eco``). Its hand-off files and their sha256 sums are listed in
-runs/r028_handoff.sha256. The layouts of that run are those that the views below were built from, byte for byte.
+runs/r033_handoff.sha256. Release 1.1 keeps the routed layouts of release 1.0 (commit ``22b4d0c``, run r028) byte
+for byte and adds the block's metal fill to the GDS. Every other hand-off file is the same as in 1.0, and the views
+below were built from these layouts.
 
 Figures in these notes come from ``make views``, ``make check-handoff-sdc-open`` and ``make model-figures`` in run r024,
 the hand-off views of the base layout at commit ``21771d9``. That is the routed layout of sign-off run r018, extracted
@@ -619,13 +621,13 @@ block. The host must follow the handshake of the Media flow timing analyzer inte
 Sign-off state and open points
 ------------------------------
 
-Both revisions are signed off: the release sign-off runs r018 (base) and r019 (ECO) ended in SIGNOFF PASS, with the
-project's own checks passing after them. The ECO revision's renewed layout, whose views these notes describe, passed
-a whole sign-off run again (r025). The state of every target is in the README (mfta: media flow timing analyzer,
+Both revisions are signed off: the release run r033 of release 1.1 ended in SIGNOFF PASS for each, on the filled
+GDS, with the project's own checks passing after them. The state of every target is in the README (mfta: media flow timing analyzer,
 Targets and results). For integration the open points are:
 
-- The kit's extra DRC rules and its density rules were not run on the block, as at a release of this size. Density
-  is the chip's to check after its own fill.
+- The kit's extra DRC rules and its density rules ran on the filled layouts outside the release runs (Metal fill
+  above, runs r031 and r032). Two global density rules are the chip's to meet: TopMetal2's and Activ's.
+- Sign-off times the block without its fill. The fill's load was bounded with the flow's own timer (run r030).
 - The static drop was analysed with ideal supplies at the block's TopMetal1 pins; the chip's grid adds its own share.
 - The timing models cover the functional mode only.
 - The slow and fast SPEFs are the nominal extraction scaled as sign-off scales it, not extractions with minimum and

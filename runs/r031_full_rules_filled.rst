@@ -6,7 +6,7 @@ r031: The kit's whole rule deck and density rules on the filled base layout
 ``82008e7a373e6001ef2a3b212bce3595a018ef1d0a567899a56fdca56ada2a4c``. The release run r033 built the same GDS from
 a fresh clone, byte for byte. The run took 2 h 06 min (16:09 to 18:15) and up to 8.4 GB in the command's own process.
 It was not alone on the machine: the fill's timing, the bench work, the formal checks of the mutants and, from 17:09,
-the release run r033 ran beside it, and the ECO's full-rule run was started beside it three times and stopped each
+the release run r033 ran beside it, and the ECO's full-rule run was started beside it four times and stopped each
 time for memory (run r032).
 
 ::

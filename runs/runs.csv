@@ -27,3 +27,7 @@ r026,2026-12-26,3c83378,hand-off views of the ECO layout (no new layout),3,n/a,n
 r025,2026-12-26,22b4d0c,ECO sign-off (whole; ordered patch; SIGNOFF PASS),3,0.298,0.000,0.063,0,0,3995624
 r027,2026-12-26,22b4d0c,hand-off views of the ECO layout of r025 (no new layout),3,n/a,n/a,n/a,n/a,n/a,n/a
 r028,2026-12-26,22b4d0c,release 1.0 (both revisions from a fresh clone; SIGNOFF PASS twice),3,0.298,0.000,0.057,0,0,3991327
+r029,2026-12-26,355d759,extra DRC rules on the base layout of 1.0 (8 of 9 decks clean; 1 stopped),3,n/a,n/a,n/a,n/a,0,n/a
+r030,2026-12-26,147c585,metal fill of both revisions; LVS with fill; timing with fill (flow's timer; worst of both),3,0.007,n/a,0.034,n/a,n/a,n/a
+r031,2026-12-26,147c585,full rule deck and density on the filled base GDS (rules clean; AFil.g and TM2.c chip's),3,n/a,n/a,n/a,n/a,0,n/a
+r033,2026-12-26,6c0148c,release 1.1 (both revisions from a fresh clone with fill; SIGNOFF PASS twice),3,0.298,0.000,0.057,0,0,3991327
