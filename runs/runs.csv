@@ -30,4 +30,5 @@ r028,2026-12-26,22b4d0c,release 1.0 (both revisions from a fresh clone; SIGNOFF 
 r029,2026-12-26,355d759,extra DRC rules on the base layout of 1.0 (8 of 9 decks clean; 1 stopped),3,n/a,n/a,n/a,n/a,0,n/a
 r030,2026-12-26,147c585,metal fill of both revisions; LVS with fill; timing with fill (flow's timer; worst of both),3,0.007,n/a,0.034,n/a,n/a,n/a
 r031,2026-12-26,147c585,full rule deck and density on the filled base GDS (rules clean; AFil.g and TM2.c chip's),3,n/a,n/a,n/a,n/a,0,n/a
+r032,2026-12-26,af5aa59,full rule deck and density on the filled ECO GDS (stopped; extra0 without a verdict; others clean),3,n/a,n/a,n/a,n/a,0,n/a
 r033,2026-12-26,6c0148c,release 1.1 (both revisions from a fresh clone with fill; SIGNOFF PASS twice),3,0.298,0.000,0.057,0,0,3991327
