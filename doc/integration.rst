@@ -462,7 +462,7 @@ or in a 2 um band along the block's edge, so the chip's wires can reach the pins
 floating, and LVS passes with it (run r030).
 
 With its fill, the block's global densities are the following, in % of its outline (run r030). The kit's window rules
-on the filled layers pass in run r031.
+on the filled layers pass in runs r031 (base) and r034 (ECO).
 
 =========== ======= ======= ======= ======= ======= ========== ========== ======= =========
 Layer       Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2  Activ   GatPoly
@@ -626,7 +626,7 @@ GDS, with the project's own checks passing after them. The state of every target
 Targets and results). For integration the open points are:
 
 - The kit's extra DRC rules and its density rules ran on the filled layouts outside the release runs (Metal fill
-  above, runs r031 and r032). Two global density rules are the chip's to meet: TopMetal2's and Activ's.
+  above, runs r031 and r034): no marker of either deck on either layout. Two global density rules are the chip's to meet: TopMetal2's and Activ's.
 - Sign-off times the block without its fill. The fill's load was bounded with the flow's own timer (run r030).
 - The static drop was analysed with ideal supplies at the block's TopMetal1 pins; the chip's grid adds its own share.
 - The timing models cover the functional mode only.

@@ -31,4 +31,5 @@ a large die.
 We stopped extra0 after 87 minutes, with all other decks done. The filled layout's full-rule run r031 had started
 beside it, and the machine was down to 7 GB of free memory with Magic's LVS extraction growing. Run r031 runs the same
 179 rules on the filled layout, which holds every shape of this one. The ECO revision's layout of release 1.0 was not
-run with the extra rules. Its filled layout is, in run r032.
+run with the extra rules. Its filled layout is, in run r032 (stopped
+before extra0 ended) and run r034 (to the end).

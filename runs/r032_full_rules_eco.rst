@@ -34,3 +34,6 @@ verdict when the run was stopped at 20:40; on the base layout the same deck took
 and needs a run alone at the start of a session.
 The density figures: Activ 34.07%, GatPoly 22.31%, Metal1 41.34%, Metal2 35.85%, Metal3 35.79%, Metal4 49.21%,
 Metal5 43.45%, TopMetal1 35.07%, TopMetal2 0%. Every windowed rule passes.
+
+Run r034 ran the same command on the same digest, alone on the machine, to the end: extra0 took 6,804 s with no
+marker, and every other deck again ended clean.

@@ -110,6 +110,8 @@ Full rules, density and mutants
 
 The kit's whole rule deck and density rules ran on the same digests outside the release run, which leaves the extra
 rules out: run r031 (base, every rule of the main and extra decks clean, density only AFil.g and TM2.c, the chip's
-to meet) and run r032 (ECO, every deck but those listed in its record clean; those did not reach a verdict in the session). ``make mutant-proofs`` at commit ``af5aa59``, which adds the finished
+to meet) and run r032 (ECO, every deck but extra0 clean; extra0 did not reach a verdict in the session). Run r034, after this
+record, ran the ECO's decks alone on the machine to the end on the same digest: every rule clean, density only AFil.g
+and TM2.c. ``make mutant-proofs`` at commit ``af5aa59``, which adds the finished
 formal checks, passed in 18 minutes on four cores: every check at its expected result, the three surviving control
 mutants proved invisible at the ports.

@@ -32,3 +32,4 @@ r030,2026-12-26,147c585,metal fill of both revisions; LVS with fill; timing with
 r031,2026-12-26,147c585,full rule deck and density on the filled base GDS (rules clean; AFil.g and TM2.c chip's),3,n/a,n/a,n/a,n/a,0,n/a
 r032,2026-12-26,af5aa59,full rule deck and density on the filled ECO GDS (stopped; extra0 without a verdict; others clean),3,n/a,n/a,n/a,n/a,0,n/a
 r033,2026-12-26,6c0148c,release 1.1 (both revisions from a fresh clone with fill; SIGNOFF PASS twice),3,0.298,0.000,0.057,0,0,3991327
+r034,2026-12-26,89c0281,full rule deck and density on the filled ECO GDS (every rule clean; AFil.g and TM2.c chip's),3,n/a,n/a,n/a,n/a,0,n/a
