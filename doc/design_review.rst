@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it. A second
 reading of the plan later added cases S1 to S4, and the ECO's change was worked through the same way before its
-layout (cases E1 to E4). Each row gives the failing case, its severity, the fix and the bench run
+layout (cases E1 to E4), as was the change of release 1.2 (cases A1 to A8). Each row gives the failing case, its severity, the fix and the bench run
 or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -132,6 +132,57 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - It follows ``freeze`` in its chain, on the same clock leaf.
      - scan shift on the ECO netlist, ``make REVISION=eco check-eco-frozen``
+   * - A1
+     - Release 1.2 needs a testbench of its own rule: one bench cannot pass both a 1.1 revision, whose set alarm of a
+       kind with set level 0 stays set, and a 1.2 revision, which clears it on the kind's next sample.
+     - medium
+     - eco/alarm_bench.patch gives the model the new rule and adds the directed run ``alarm_off``, applied after
+       eco/bench.patch for ``mfta_eco_alarm``. The 1.1 revisions keep their bench and signatures.
+     - ``alarm_off`` on both changed revisions, and failing on the 1.1 RTL where the rule differs
+   * - A2
+     - The layout and the netlist that sign-off compares it with are edited from plans of the same net finder, so a
+       tap of the wrong net repeated in both would pass the equivalence between them.
+     - medium
+     - The edited synthesized netlist and the layout's netlist are each proved against the RTL with the change.
+     - ``make REVISION=alarm equiv-patched equiv-layout`` (and ``eco_alarm``), sign-off's rtl check, the testbench
+       on the final netlist
+   * - A3
+     - Software cannot tell a 1.2 part from a 1.1 part: ``ID``, ``CONFIG`` and the rest of the register map are the
+       same, so a 1.2 driver on a 1.1 part leaves an alarm set until the core reset.
+     - medium
+     - None in this release, which changes only the alarm rule. The integration notes and the README say that the
+       block's registers do not show the release.
+     - not covered, listed as open
+   * - A4
+     - The plan counted 2 gates for the zero test of lane 1 latency, where an OR of four needs 3, and did not count
+       the buffers that drive the new clear back from a cluster.
+     - low
+     - Counts corrected (16, 18 and 15 spares a lane). The clusters hold enough of every kind, so timing decides.
+     - ``make REVISION=alarm alarm-reach``
+   * - A5
+     - The plan gave lane 2's tapped spans as 0.83 to 0.96 mm, where the wander clear net spans 0.785 mm.
+     - low
+     - Table corrected.
+     - ``make REVISION=alarm alarm-reach``
+   * - A6
+     - ``mfta_eco_alarm`` starts from +0.007 ns with fill at lane 2's drift update, and the ECO fix stage repairs on
+       the extraction without fill.
+     - low
+     - The new cells stand in the bin stage, away from the loop, and only the nets of the change are routed again.
+     - ``make REVISION=eco_alarm fill-timing``
+   * - A7
+     - Timing with fill judges slack alone: the worst net's 247 fF with the fill's 12.4% and the 1.12 scale reaches
+       about 311 fF, over the 300 fF limit of a register output.
+     - low
+     - Open. The grounded fill bounds the load from above, and sign-off checks the limits without fill.
+     - not covered, listed as open
+   * - A8
+     - The plan's event rate used four-lane figures. With three lanes a busy lane makes up to 44.6 M/s of events,
+       above a third of the 130 M/s output.
+     - low
+     - Figures redone: the round-robin gives the third lane's unused slots to the busy lanes (50.1 M/s each). The
+       change of release 1.2 adds no event a record.
+     - not covered by a run of its own (no bench run at three, three and two ports with an event every record)
 
 The clock insertion risk (2.6 to 3.3 ns estimated against 3.0 ns) was noted without a failing case. A trial tree on the
 placed trial netlist measures it.

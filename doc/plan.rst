@@ -245,8 +245,10 @@ record finds the change again, and the lane's next queued event carries ``lost``
 cycle 9 after the write, so it compares against the committed bits.
 
 First records and coast records change no wander or drift alarm, since they have no such sample, but their latency
-sample counts. A step common to every flow makes one event a record, 29.8 M/s a lane at the eight-port worst case,
-which the round-robin share of 32.5 M/s a lane carries.
+sample counts. A step common to every flow makes one event a record. At the eight-port worst case the three lanes
+carry three, three and two ports, so a busy lane makes up to 44.6 M/s of events, above a third of the 130 M/s output
+(43.3 M/s). The round-robin gives the third lane's unused slots to the other two, (130 - 29.7) / 2 = 50.1 M/s each,
+which carries them.
 
 The event generator serves the lanes round-robin, one event a cycle, from an output register that holds ``evt_valid``
 and ``evt_data``.
@@ -528,3 +530,69 @@ The macros, the clock tree and the base's scan order stay as they were. The requ
 cells changed (2,632 of the 131,624 placed cells of the layout with spare gates, fill aside) stands as a goal of the
 ECO's sign-off configuration, which counts moved, resized and removed base cells. Our own check holds the macro
 placements and the scan order to the base.
+
+Release 1.2: off-kind alarm clear
+---------------------------------
+
+Release 1.2 changes one rule in both revisions: a kind whose class has a set level of 0 is off, and a sample of
+that kind clears a set alarm whatever the clear level (Media flow timing analyzer interface, Kind off). In each
+lane and kind the clear becomes ``samples & old & (below clear level | set level 0)``. eco/alarm_rtl.patch changes
+that one line of the bin stage, and make applies it to copies of the base's and of the ECO revision's sources
+(``make REVISION=alarm`` and ``make REVISION=eco_alarm``, levels ``mfta_alarm`` and ``mfta_eco_alarm``), so that
+both 1.1 revisions still rebuild from the same commit.
+
+Nets and reach
+~~~~~~~~~~~~~~
+
+flow/alarm_nets.py finds the nets that the change needs by their values in simulation of the start's netlist. In
+every lane and kind of both revisions' final netlists the clear term (``samples & old & below``) is one net, the
+output of a NOR3 (a NOR4 in lane 0 drift) with two loads, and the old alarm bit is the inverted output of the
+32-way select (AOI21 or AOI22). The zero test of the set level is a NOR4 output in lanes 0 and 1, an OR4 output
+in lane 2, and in lane 1 latency only the four selected set-level bits (NAND2 outputs) exist. The comparison with
+the clear level is not a net of its own, so the change goes in after the clear term: a NOR2 of the inverted zero
+test and the inverted old bit, an AND2 with the sample flag, and an OR2 with the old clear term that takes over its
+two loads. That is 3 gates a kind, 3 more for the zero test of lane 1 latency (two NOR2 and a NAND2), and an
+inverter for each tapped net of the wrong polarity.
+
+The spare clusters hold enough gates of these kinds, but they stand beside each lane's loop and the alarm logic
+in the bin stage. ``make REVISION=alarm alarm-reach`` (and ``eco_alarm``) makes the edit on the spares in a session
+of its own, on the 1.1 routed database, and times it at the slow corner on placement estimates with the wire
+capacitance scaled by 1.259 (sign-off's 1.12 and the fill's 12.4%, run r030). The change needs the old clear net
+to reach the cluster and the new one to come back, 0.65 to 1.18 mm each way, and every old clear net is driven
+by a NOR3 or NOR4 of the smallest size. On the spares each new clear term also needs a BUF2 to drive it back, so the
+lanes use 16, 18 and 15 of their 54 spares (lane 0: 4 INV, 3 NOR2, 3 AND2, 3 OR2, 3 BUF2; lane 1: 3 INV, 5 NOR2,
+1 NAND2, 3 AND2, 3 OR2, 3 BUF2; lane 2: 3 INV, 3 NOR2, 3 AND2, 3 OR2, 3 BUF2). The clusters hold enough of every
+kind. Timing decides.
+
+=====  ===========================  =======================  ==============================  =================
+Lane   Tapped nets, span            Clear driver's slew      Worst slack through the spares  Slack before
+=====  ===========================  =======================  ==============================  =================
+0      0.86 to 1.63 mm              4.92 to 6.71 ns          -8.289 ns (drift)               +1.000 ns
+1      0.62 to 1.51 mm              2.92 to 3.18 ns          -2.946 ns (wander)              +1.854 ns
+2      0.79 to 0.96 mm              3.44 to 3.75 ns          -3.964 ns (drift)               +2.095 ns
+=====  ===========================  =======================  ==============================  =================
+
+The Liberty limit on slew is 2.507 ns. Both revisions give the same figures, since the bin stages have the same
+places. The edit on the spares breaks timing in every lane, the slew limit on 79 pins and the capacitance limit on
+4 drivers, and no choice of gates avoids it: any metal-only form must carry the old clear term, a NOR3 or NOR4
+output, to the cluster. Masks are ordered for the whole die, so both revisions take the change in the base layers.
+
+Base-layer change
+~~~~~~~~~~~~~~~~~
+
+Each revision's change is a script on its 1.1 routed database, as in the functional ECO:
+
+1. flow/alarm_nets.py writes the plan of tapped nets for the start's final netlist and for its synthesized one.
+2. flow/alarm_eco.tcl removes the filler cells, holds every start cell where it stands and at its size, and adds
+   the new cells of flow/alarm_edit.tcl, each tapping the net of its role whose driver is nearest to the old clear
+   driver. Each new cell is placed at the mean of its connections and legalized beside the bin stage, the new nets
+   are repaired and routed, and the filler cells are put back.
+3. flow/eco_fix.tcl extracts the routed wires and repairs what they miss, as for the ECO revision.
+4. flow/alarm_netlist.tcl makes the same edit on the start's synthesized netlist, which the sign-off's equivalence
+   compares with the layout.
+
+The spare gates stay as they are. The sign-off configurations keep the ports, the clock tree, the pins, their
+order and the outline of the start, with the goal of at most 2% of the start's cells changed. The base layers and
+the placement are left out of the frozen set, so every mask of both revisions changes. The metal fill is kept
+where the change leaves its layer as it was and made again around the new wires. Equivalence, the testbench with
+the directed run of the new rule, timing with fill and the kit's full rules are run on both changed revisions.
