@@ -11,19 +11,33 @@ BASE_RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/
 endif
 
 # REVISIONS
-# REVISION=eco builds the ECO revision in a folder of its own, from a copy of the sources with the patches
-# of eco/ applied, on top of the base revision's routed database.
+# A revision other than base is built in a folder of its own, from a copy of the sources with its patches of
+# eco/ applied, on top of a routed database of an earlier revision. REVISION=eco is the functional ECO (drift
+# rounding) on the base. REVISION=alarm and REVISION=eco_alarm add the off-kind alarm clear of release 1.2 to
+# the base and to the ECO revision.
 REVISION ?= base
 BASE_DIR := build/$(DESIGN)
-ifeq ($(REVISION),eco)
-BUILD_DIR ?= build/$(DESIGN)_eco
-ECO_SRC := $(BUILD_DIR)/src
-RTL_FILES ?= $(addprefix $(ECO_SRC)/,$(BASE_RTL_FILES))
-SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
-else
+REVISION_PATCHES_eco := eco/rtl.patch eco/bench.patch
+REVISION_PATCHES_alarm := eco/alarm_rtl.patch eco/alarm_bench.patch eco/alarm_signature_file.patch
+REVISION_PATCHES_eco_alarm := $(REVISION_PATCHES_eco) eco/alarm_rtl.patch eco/alarm_bench.patch eco/eco_alarm_signature_file.patch
+REVISION_SIGNATURES_eco := eco/signatures.txt
+REVISION_SIGNATURES_alarm := eco/alarm_signatures.txt
+REVISION_SIGNATURES_eco_alarm := eco/eco_alarm_signatures.txt
+REVISION_TESTS_alarm := +test=alarm_off
+REVISION_TESTS_eco_alarm := $(REVISION_TESTS_alarm)
+ifeq ($(REVISION),base)
 BUILD_DIR ?= $(BASE_DIR)
 RTL_FILES ?= $(BASE_RTL_FILES)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+else ifneq ($(filter eco alarm eco_alarm,$(REVISION)),)
+BUILD_DIR ?= build/$(DESIGN)_$(REVISION)
+ECO_SRC := $(BUILD_DIR)/src
+RTL_FILES ?= $(addprefix $(ECO_SRC)/,$(BASE_RTL_FILES))
+SIGNOFF_CONFIG := signoff/$(DESIGN)_$(REVISION).toml
+ECO_PATCHES := $(REVISION_PATCHES_$(REVISION))
+ECO_SIGNATURES := $(REVISION_SIGNATURES_$(REVISION))
+else
+$(error REVISION is base, eco, alarm or eco_alarm, not $(REVISION))
 endif
 
 include tools/tools.mk
@@ -107,24 +121,101 @@ $(BUILD_DIR)/global_route.odb: $(SUMS)/global_route
 	$(call layout_step,global_route)
 global_route: $(BUILD_DIR)/global_route.odb
 
-ifeq ($(REVISION),eco)
-# ECO
-# The patched sources, their synthesis, the patch found by matching nets of the base and the new netlist, and
-# the script on the routed base.
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_APPLIED := $(ECO_SRC)/applied
-$(ECO_APPLIED): $(BASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.sh) design.json $(ECO_PATCHES)
+ifneq ($(REVISION),base)
+# PATCHED SOURCES
+$(ECO_SRC)/applied: $(BASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.sh) design.json $(ECO_PATCHES) $(ECO_SIGNATURES)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 -c 'import json, sys; d = json.load(open("design.json")); s = sys.argv[1] + "/"; \
 	    d["files"] = [s + f for f in d["files"]]; d["bench"]["files"] = [s + f for f in d["bench"]["files"]]; \
-	    d["model"] = s + d["model"]; d["bench"]["data"] = ["eco/signatures.txt"]; \
-	    json.dump(d, open(s + "design.json", "w"), indent=2)' $(ECO_SRC)
+	    d["model"] = s + d["model"]; d["bench"]["data"] = [sys.argv[2]]; d["bench"]["plusargs"] += sys.argv[3:]; \
+	    json.dump(d, open(s + "design.json", "w"), indent=2)' $(ECO_SRC) $(ECO_SIGNATURES) $(REVISION_TESTS_$(REVISION))
 	@touch $@
-$(RTL_FILES) $(ECO_SRC)/design.json: $(ECO_APPLIED)
-eco-sources: $(ECO_APPLIED)
+$(RTL_FILES) $(ECO_SRC)/design.json: $(ECO_SRC)/applied
+eco-sources: $(ECO_SRC)/applied
+endif
 
+ifneq ($(filter alarm eco_alarm,$(REVISION)),)
+# RELEASE 1.2 START
+# The 1.1 layout that the alarm change starts from: the base's for alarm, the ECO revision's for eco_alarm.
+START_DIR := $(if $(filter eco_alarm,$(REVISION)),build/$(DESIGN)_eco,$(BASE_DIR))
+
+# REACH OF THE SPARE GATES
+# The nets that the change taps, found in the start's final netlist, and the intended edit on the spare
+# clusters timed with estimated wires at the slow corner in a session of its own. Nothing is written back.
+.PHONY: alarm-reach
+ALARM_REACH := build/alarm_reach/$(REVISION)
+alarm-reach:
+	@for file in $(START_DIR)/route.odb $(START_DIR)/final/$(DESIGN).v; do \
+	    test -f $$file || { echo "alarm reach: $$file is missing"; exit 1; }; done
+	@mkdir -p $(ALARM_REACH)
+	@python3 flow/alarm_nets.py $(START_DIR)/final/$(DESIGN).v $(ALARM_REACH)/plan.txt --liberty $(CHECK_LIBERTY) \
+	    --lanes $(LANES) > $(ALARM_REACH)/nets.log 2>&1 || { tail -n 5 $(ALARM_REACH)/nets.log; exit 1; }
+	@$(call check_layout,flow/alarm_reach.tcl,REACH_DB=$(START_DIR)/route.odb REACH_PLAN=$(ALARM_REACH)/plan.txt \
+	    REACH_OUTPUT=$(ALARM_REACH)/reach.txt,$(ALARM_REACH)/reach.log) || { tail -n 20 $(ALARM_REACH)/reach.log; exit 1; }
+	@sed -n '1,/^# limit violations before/p' $(ALARM_REACH)/reach.txt
+
+# BASE-LAYER CHANGE
+# The spares can't carry the change (alarm-reach), so new cells go in beside the bin stage of the start's
+# routed database, and the same edit goes into the start's synthesized netlist for the sign-off's equivalence.
+START_REVISION := $(if $(filter eco_alarm,$(REVISION)),eco,base)
+START_SYNTH := $(if $(filter eco_alarm,$(REVISION)),$(START_DIR)/eco/$(DESIGN).v,$(START_DIR)/synth/$(DESIGN).v)
+$(START_DIR)/route.odb: FORCE
+	$(MAKE) REVISION=$(START_REVISION) route
+$(START_DIR)/final/$(DESIGN).v: FORCE
+	$(MAKE) REVISION=$(START_REVISION) final
+$(START_SYNTH): FORCE
+	$(MAKE) REVISION=$(START_REVISION) $@
+
+ALARM_PLAN := $(BUILD_DIR)/eco/plan.txt
+ALARM_PLAN_SYNTH := $(BUILD_DIR)/eco/plan_synth.txt
+alarm_nets = python3 flow/alarm_nets.py $(1) $(2) --liberty $(CHECK_LIBERTY) --lanes $(LANES) > $(2:.txt=.log) 2>&1 || \
+    { tail -n 5 $(2:.txt=.log); exit 1; }
+$(ALARM_PLAN): flow/alarm_nets.py flow/eco_patch.py $(START_DIR)/final/$(DESIGN).v
+	@mkdir -p $(@D)
+	@$(call alarm_nets,$(START_DIR)/final/$(DESIGN).v,$@)
+$(ALARM_PLAN_SYNTH): flow/alarm_nets.py flow/eco_patch.py $(START_SYNTH)
+	@mkdir -p $(@D)
+	@$(call alarm_nets,$(START_SYNTH),$@)
+
+export ALARM_START := $(START_DIR)
+export ALARM_START_NETLIST := $(START_SYNTH)
+$(SUMS)/eco: flow/alarm_eco.tcl flow/alarm_edit.tcl $(FLOW) $(ALARM_PLAN) $(START_DIR)/route.odb FORCE
+	$(call content_sum)
+$(BUILD_DIR)/eco_route.odb: export ALARM_PLAN = $(BUILD_DIR)/eco/plan.txt
+$(BUILD_DIR)/eco_route.odb: $(SUMS)/eco
+	$(call layout_step,alarm_eco)
+
+ECO_NETLIST := $(BUILD_DIR)/eco/$(DESIGN).v
+$(SUMS)/eco_netlist: flow/alarm_netlist.tcl flow/alarm_edit.tcl flow/settings.tcl $(ALARM_PLAN_SYNTH) $(START_SYNTH) FORCE
+	$(call content_sum)
+$(ECO_NETLIST): export ALARM_PLAN = $(BUILD_DIR)/eco/plan_synth.txt
+$(ECO_NETLIST): $(SUMS)/eco_netlist
+	$(call layout_step,alarm_netlist)
+flow: $(ECO_NETLIST)
+
+# MASK LAYERS
+# The layers of the GDS that differ from the start's, for the chip's mask order. The grid's layers and the chip's
+# must not. The failing case adds a rectangle on TopMetal2 to the new layout as it is read.
+.PHONY: mask-layers mask-layers-fails
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_UNCHANGED := TopVia1 TopMetal1 TopVia2 TopMetal2
+mask_layers = $(PYTHON_EXE) flow/mask_layers.py $(START_DIR)/final/$(DESIGN).gds $(GDS) --layer-properties $(KIT_LAYERS) \
+    --unchanged $(MASK_UNCHANGED) $(1) > $(2) 2>&1
+mask-layers: $(GDS)
+	@mkdir -p $(CHECKS)
+	@$(call mask_layers,,$(CHECKS)/mask_layers.txt); status=$$?; cat $(CHECKS)/mask_layers.txt; \
+	    $(call expect,$(CHECKS)/mask_layers.txt,mask layers,$$status)
+mask-layers-fails: $(GDS)
+	@mkdir -p $(CHECKS)
+	@$(call mask_layers,--damage TopMetal2,$(CHECKS)/mask_layers_bad.txt); \
+	    $(call expect_fail,$(CHECKS)/mask_layers_bad.txt,mask layers,TopMetal2)
+endif
+
+ifeq ($(REVISION),eco)
+# ECO
+# The patch found by matching nets of the base and the new netlist, and the script on the routed base.
 # The layout's patch is found against the routed base's netlist, and the netlist's against the base's
 # synthesized one. The new register is named once here.
 ECO_NEW_REGISTER := u_reg_core.truncate$$_DFFE_PN0P_
@@ -170,7 +261,9 @@ $(SUMS)/eco_netlist: flow/eco_netlist.tcl flow/eco_edit.tcl flow/settings.tcl $(
 $(ECO_NETLIST): $(SUMS)/eco_netlist
 	$(call layout_step,eco_netlist)
 flow: $(ECO_NETLIST)
+endif
 
+ifneq ($(REVISION),base)
 # The misses that the extracted wires show, repaired on the new cells alone
 $(SUMS)/route: flow/eco_fix.tcl flow/spef_scale.py $(FLOW) $(BUILD_DIR)/eco_route.odb FORCE
 	$(call content_sum)
@@ -291,6 +384,9 @@ checks: check-reset-x check-scan check-clocks equiv
 ifeq ($(REVISION),eco)
 checks: check-eco-frozen equiv-layout equiv-patched
 endif
+ifneq ($(filter alarm eco_alarm,$(REVISION)),)
+checks: check-eco-frozen equiv-layout equiv-patched mask-layers
+endif
 
 # SIMULATION MODELS
 # The kit's flop models change Q in the same time step as their clock pin, which loses bits behind a clock
@@ -396,10 +492,10 @@ equiv-layout: $(CHECKS)/scan/scan_netlist.v $(NETLIST)
 	$(call equivalence_setup,$<,$(CHECKS)/equiv_layout,scan)
 	@$(call equivalence_run,$(CHECKS)/equiv_layout)
 
-ifeq ($(REVISION),eco)
-# The base's synthesized netlist with the patch, which sign-off compares with the ECO layout
+ifneq ($(REVISION),base)
+# The start's synthesized netlist with the patch, which sign-off compares with the layout
 .PHONY: equiv-patched
-equiv-patched: $(ECO_NETLIST)
+equiv-patched: $(ECO_NETLIST) $(NETLIST)
 	$(call equivalence_setup,$<,$(CHECKS)/equiv_patched,)
 	@$(call equivalence_run,$(CHECKS)/equiv_patched)
 endif
@@ -414,17 +510,20 @@ equiv-fails: $(NETLIST)
 	    test $$status = 1 && echo "equivalence rejected the changed netlist" || \
 	    { echo "exit $$status, where a difference gives 1"; exit 1; }
 
-ifeq ($(REVISION),eco)
+ifneq ($(REVISION),base)
 # FROZEN BASE
-# The ECO keeps the base's macro placements and scan order; the new register is the one flop added to a chain.
+# A revision keeps its start's macro placements and scan order. The ECO's new register is the one flop added to
+# a chain; the alarm change adds none.
 .PHONY: check-eco-frozen check-eco-frozen-fails
-ECO_ADDED := $(ECO_NEW_REGISTER)
-BASE_CHAINS := $(BASE_DIR)/checks/scan/scan_chains.txt
-$(BASE_DIR)/checks/scan/scan_netlist.v: FORCE
-	$(MAKE) REVISION=base $@
-$(BASE_CHAINS): $(BASE_DIR)/checks/scan/scan_netlist.v
-check_eco_frozen = python3 flow/check_eco_frozen.py $(BASE_DIR)/final/$(DESIGN).def $(FINAL_DEF) $(BASE_CHAINS) $(1) \
-    --added '$(ECO_ADDED)' > $(2) 2>&1
+FROZEN_START := $(if $(filter eco_alarm,$(REVISION)),build/$(DESIGN)_eco,$(BASE_DIR))
+FROZEN_START_REVISION := $(if $(filter eco_alarm,$(REVISION)),eco,base)
+ECO_ADDED := $(if $(filter eco,$(REVISION)),$(ECO_NEW_REGISTER))
+BASE_CHAINS := $(FROZEN_START)/checks/scan/scan_chains.txt
+$(FROZEN_START)/checks/scan/scan_netlist.v: FORCE
+	$(MAKE) REVISION=$(FROZEN_START_REVISION) $@
+$(BASE_CHAINS): $(FROZEN_START)/checks/scan/scan_netlist.v
+check_eco_frozen = python3 flow/check_eco_frozen.py $(FROZEN_START)/final/$(DESIGN).def $(FINAL_DEF) $(BASE_CHAINS) $(1) \
+    --added $(if $(ECO_ADDED),'$(ECO_ADDED)') > $(2) 2>&1
 
 check-eco-frozen: $(CHECKS)/scan/scan_netlist.v $(BASE_CHAINS) $(FINAL_DEF)
 	@$(call check_eco_frozen,$(CHECKS)/scan/scan_chains.txt,$(CHECKS)/eco_frozen.log); \

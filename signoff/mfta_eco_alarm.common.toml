@@ -1,0 +1,88 @@
+# The part of the mfta_eco_alarm configuration shared by its whole runs (signoff/mfta_eco_alarm.toml) and its full-rule runs
+# (signoff/mfta_eco_alarm_rules.toml): files, platform, modes, macros, scan, crossings, structure and the rest.
+design = "build/mfta_eco_alarm/src/design.json"
+
+# Release 1.2 on the ECO revision: its routed database with the off-kind alarm clear (make REVISION=eco_alarm).
+[files]
+synth = "build/mfta_eco_alarm/eco/mfta.v"     # the start's synthesized netlist with the same change
+def = "build/mfta_eco_alarm/final/mfta.def"
+gds = "build/mfta_eco_alarm/final/mfta.gds"
+
+# The spare clusters can't carry the change: on the 1.1 layout the old clear nets, each driven by a NOR3 or NOR4 of
+# the smallest size, would run 0.65 to 1.18 mm to the cluster and back, for a worst setup slack of -8.289 ns and 79
+# pins over the slew limit (make REVISION=eco_alarm alarm-reach). The change therefore adds cells beside the bin stage,
+# and the base layers and the placement (filler cells moved round the new cells) are not kept.
+[frozen]
+start = "build/mfta_eco/final/mfta.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# At most 2% of the start's 132,102 placed cells (fill aside) may move, change size or go.
+[[goal]]
+figure = "cells_changed"
+value = "cells_moved + cells_resized + cells_removed"
+max = 2642
+
+# The layout is written with the kit's own LEF files, whose TopVia1 rule is named viaTop1Array.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mfta_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfta_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through a reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level"]
+to = ["u_reg_core.u_req_sync.stage1_q"]
+reason = "request level of the four-phase handshake, held until the port sees done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.done_level"]
+to = ["u_reg_port.u_done_sync.stage1_q"]
+reason = "done level of the four-phase handshake, held until the core sees the request fall"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+gated_by = ["u_reg_core.u_req_sync.stage2_q"]
+reason = "held request fields, loaded before the request rises and kept until done is seen; the core loads them only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.rdata_hold"]
+gated_by = ["u_reg_port.u_done_sync.stage2_q"]
+reason = "read data holder, loaded as done rises and kept until the next access; the port loads it only under the synchronized done"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["rec_data[1]", "rec_data[2]", "rec_data[3]", "rec_data[4]", "rec_data[5]", "rec_data[6]", "rec_data[7]"]
+reason = "flag bits 7:1 of the record are reserved; the block reads only ts_first in bit 0"
