@@ -179,11 +179,28 @@ $(ALARM_PLAN_SYNTH): flow/alarm_nets.py flow/eco_patch.py $(START_SYNTH)
 	@mkdir -p $(@D)
 	@$(call alarm_nets,$(START_SYNTH),$@)
 
+# The start's drivers whose load with its own fill, extracted as a grounded net and scaled as sign-off scales the
+# slow corner, is over the Liberty limit. The change gives them the next drive strength.
+ALARM_LOADS := $(BUILD_DIR)/eco/loads.txt
+START_FILL_BOXES := $(START_DIR)/fill/$(DESIGN)_fill.txt
+$(START_FILL_BOXES): FORCE
+	$(MAKE) REVISION=$(START_REVISION) fill
+$(ALARM_LOADS): flow/alarm_loads.tcl flow/fill_extract.tcl flow/spef_scale.py $(START_DIR)/final/$(DESIGN).v $(START_FILL_BOXES)
+	@mkdir -p $(@D)
+	@$(call check_layout,flow/fill_extract.tcl,FILL_DB=$(START_DIR)/final.odb FILL_BOXES=$(START_FILL_BOXES) \
+	    FILL_SPEF=$(@D)/start_filled.spef,$(@D)/start_filled.log) || { tail -n 5 $(@D)/start_filled.log; exit 1; }
+	@python3 flow/spef_scale.py $(@D)/start_filled.spef $(@D)/start_filled_slow.spef 1.12
+	@$(call check_layout,flow/alarm_loads.tcl,LOADS_DB=$(START_DIR)/final.odb LOADS_SPEF=$(@D)/start_filled_slow.spef \
+	    LOADS_OUTPUT=$@.new,$(@D)/loads.log) || { tail -n 5 $(@D)/loads.log; exit 1; }
+	@grep '^alarm loads:' $(@D)/loads.log
+	@mv $@.new $@
+
 export ALARM_START := $(START_DIR)
 export ALARM_START_NETLIST := $(START_SYNTH)
-$(SUMS)/eco: flow/alarm_eco.tcl flow/alarm_edit.tcl $(FLOW) $(ALARM_PLAN) $(START_DIR)/route.odb FORCE
+$(SUMS)/eco: flow/alarm_eco.tcl flow/alarm_edit.tcl $(FLOW) $(ALARM_PLAN) $(ALARM_LOADS) $(START_DIR)/route.odb FORCE
 	$(call content_sum)
 $(BUILD_DIR)/eco_route.odb: export ALARM_PLAN = $(BUILD_DIR)/eco/plan.txt
+$(BUILD_DIR)/eco_route.odb: export ALARM_LOADS = $(BUILD_DIR)/eco/loads.txt
 $(BUILD_DIR)/eco_route.odb: $(SUMS)/eco
 	$(call layout_step,alarm_eco)
 
@@ -194,6 +211,24 @@ $(ECO_NETLIST): export ALARM_PLAN = $(BUILD_DIR)/eco/plan_synth.txt
 $(ECO_NETLIST): $(SUMS)/eco_netlist
 	$(call layout_step,alarm_netlist)
 flow: $(ECO_NETLIST)
+
+# ALARM PATHS
+# Each lane's worst setup slack into the event flops that the alarm compare loads, on the start's layout and on
+# this one, each without and with fill, from the extractions of make fill-timing (run in both revisions first).
+.PHONY: alarm-slack
+ALARM_SLACK := build/alarm_slack/$(REVISION)
+START_FILL_TIMING := build/fill_timing/$(START_REVISION)
+alarm-slack:
+	@mkdir -p $(ALARM_SLACK)
+	@for pair in start:$(START_DIR):$(START_FILL_TIMING) change:$(BUILD_DIR):$(FILL_TIMING); do \
+	    name=$$(echo $$pair | cut -d : -f 1); folder=$$(echo $$pair | cut -d : -f 2); timing=$$(echo $$pair | cut -d : -f 3); \
+	    for variant in unfilled filled; do out=$(ALARM_SLACK)/$$name.$$variant; \
+	        $(call check_layout,flow/alarm_slack.tcl,SLACK_DB=$$folder/final.odb SLACK_SPEF=$$timing/$$variant/slow.spef \
+	            SLACK_OUTPUT=$$out.txt LANES=$(LANES),$$out.log) || { tail -n 5 $$out.log; exit 1; }; \
+	        tail -n 1 $$out.txt | grep -qx end || { echo "alarm slack: $$out.txt did not run to its end"; exit 1; }; \
+	        grep -v '^end' $$out.txt; \
+	    done; \
+	done
 
 # MASK LAYERS
 # The layers of the GDS that differ from the start's, for the chip's mask order. The grid's layers and the chip's
@@ -568,7 +603,7 @@ early: $(BUILD_DIR)/place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
 ci: ci-function flow check-flow check-flow-fails early check-floorplan check-floorplan-final check-floorplan-fails \
-    check-reset-x check-scan check-clocks equiv-layout views check-views check-views-fails ci-eco
+    check-reset-x check-scan check-clocks equiv-layout views check-views check-views-fails ci-eco ci-alarm
 
 # The ECO revision's bench, its layout on the routed base, the flow gate, the frozen base and scan shift.
 .PHONY: ci-eco ci-revision eco-bench
@@ -576,7 +611,15 @@ ci-eco:
 	$(MAKE) REVISION=eco ci-revision
 ci-revision: eco-bench flow eco-patch-fails check-flow check-eco-frozen check-eco-frozen-fails check-scan
 eco-bench: $(ECO_SRC)/design.json
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_eco_bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_$(REVISION)_bench
+
+# The revisions of release 1.2: bench, layout to the final views (the fill stays out of CI), flow gate, frozen
+# start and scan shift.
+.PHONY: ci-alarm ci-alarm-revision
+ci-alarm:
+	$(MAKE) REVISION=alarm ci-alarm-revision
+	$(MAKE) REVISION=eco_alarm ci-alarm-revision
+ci-alarm-revision: eco-bench final check-flow check-eco-frozen check-scan
 
 # MUTANT PROOFS
 # The surviving control mutants side by side with the unmutated units in formal checks, each with a caught

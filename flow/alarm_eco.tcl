@@ -29,6 +29,23 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# LOADS WITH FILL
+# The drivers that alarm_loads.tcl found over their load limit with the start's fill take the next drive
+# strength, and are legalized with the new cells.
+set resized {}
+set channel [open $::env(ALARM_LOADS)]
+foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "alarm eco: no instance $name to resize" }
+    $inst swapMaster [$db findMaster $master]
+    $inst setPlacementStatus PLACED
+    lappend resized $inst
+}
+close $channel
+puts "alarm eco: [llength $resized] drivers resized for their load with fill"
+
 # CHANGE
 # The new cells tap, for each role, the net whose driver stands nearest to the old clear term's driver, which
 # sits in the bin stage beside the event flops.
@@ -55,6 +72,11 @@ puts "alarm eco: [llength $edits] clear terms changed, [llength $new_cells] cell
 
 set touched {}
 foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
+    }
+}
+foreach inst $resized {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
     }

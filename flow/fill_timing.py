@@ -12,7 +12,7 @@ def fail(message):
 
 
 def read_results(path):
-    """The lines of a correlation session: worst setup and hold, SRAM read paths."""
+    """The lines of a correlation session: worst setup and hold, SRAM read paths, worst load and slew."""
     if not path.exists():
         fail(f"{path} is missing")
     found = {"sram_read": {}}
@@ -26,7 +26,9 @@ def read_results(path):
         elif fields[0] == "sram_read":
             check, slack, sram = fields[1], float(fields[2]), fields[3]
             found["sram_read"].setdefault(check, {})[sram] = slack
-    for key in ("setup", "hold"):
+        elif fields[0] in ("capacitance", "slew"):
+            found[fields[0]] = (float(fields[1]), float(fields[2]), fields[3])
+    for key in ("setup", "hold", "capacitance", "slew"):
         if key not in found:
             fail(f"{path} has no worst {key} line")
     if len(found["sram_read"].get("setup", {})) == 0 or len(found["sram_read"].get("hold", {})) == 0:
@@ -105,6 +107,19 @@ def main():
         if after < 0:
             negative.append(name)
 
+    # The Liberty limits on load and slew, at the pin that the timer ranks worst, with the fill's load
+    table.append("")
+    table.append(f"{'limit':<36} {'unfilled':>9} {'filled':>9} {'limit':>8}  pin with fill")
+    for corner in CORNERS:
+        for mode in MODES:
+            for kind, unit in (("capacitance", "fF"), ("slew", "ns")):
+                before = results["unfilled", corner, mode][kind]
+                value, limit, pin = results["filled", corner, mode][kind]
+                name = f"{mode} {kind}, {corner} ({unit})"
+                table.append(f"{name:<36} {before[0]:9.3f} {value:9.3f} {limit:8.3f}  {pin}")
+                if value > limit:
+                    negative.append(f"{name} over its limit at {pin}")
+
     # Whether the slow corner's capacitance scaling alone would cover the fill, net by net
     unfilled, filled = spef_caps(args.unfilled_spef), spef_caps(args.filled_spef)
     common = [net for net in unfilled if net in filled and unfilled[net] > 0]
@@ -117,8 +132,8 @@ def main():
     table.append(f"nominal capacitance: {len(common)} nets, {100 * added:.2f}% added in all by the fill, "
                  f"{over} nets over 1.12 times their unfilled figure, the most {ratios[0][0]:.3f} ({ratios[0][1]})")
     table.append("")
-    table.append("fill timing FAIL: negative slack with fill: " + ", ".join(negative) if negative
-                 else "fill timing PASS: every figure with fill is positive")
+    table.append("fill timing FAIL: with fill: " + ", ".join(negative) if negative
+                 else "fill timing PASS: every slack with fill is positive and every load and slew within its limit")
     print("\n".join(table))
     (args.folder / "table.txt").write_text("\n".join(table) + "\n")
     return 1 if negative else 0
