@@ -33,3 +33,4 @@ r031,2026-12-26,147c585,full rule deck and density on the filled base GDS (rules
 r032,2026-12-26,af5aa59,full rule deck and density on the filled ECO GDS (stopped; extra0 without a verdict; others clean),3,n/a,n/a,n/a,n/a,0,n/a
 r033,2026-12-26,6c0148c,release 1.1 (both revisions from a fresh clone with fill; SIGNOFF PASS twice),3,0.298,0.000,0.057,0,0,3991327
 r034,2026-12-26,89c0281,full rule deck and density on the filled ECO GDS (every rule clean; AFil.g and TM2.c chip's),3,n/a,n/a,n/a,n/a,0,n/a
+r035,2026-12-27,3d71c93,reach of the spare gates for release 1.2 (edit on the spares fails timing and slew in every lane: base-layer change),3,-8.289,n/a,n/a,n/a,n/a,n/a
