@@ -126,7 +126,7 @@ ifneq ($(REVISION),base)
 $(ECO_SRC)/applied: $(BASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.sh) design.json $(ECO_PATCHES) $(ECO_SIGNATURES)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -s -F0 -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 -c 'import json, sys; d = json.load(open("design.json")); s = sys.argv[1] + "/"; \
 	    d["files"] = [s + f for f in d["files"]]; d["bench"]["files"] = [s + f for f in d["bench"]["files"]]; \
 	    d["model"] = s + d["model"]; d["bench"]["data"] = [sys.argv[2]]; d["bench"]["plusargs"] += sys.argv[3:]; \
