@@ -631,11 +631,15 @@ mutant-proofs:
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks.
 .PHONY: signoff picture
+# Each revision goes on to the next: base, eco, alarm, eco_alarm.
+NEXT_REVISION_base := eco
+NEXT_REVISION_eco := alarm
+NEXT_REVISION_alarm := eco_alarm
 signoff: flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) REVISION=$(REVISION) check-flow checks
-ifeq ($(REVISION),base)
-	$(MAKE) REVISION=eco signoff
+ifneq ($(NEXT_REVISION_$(REVISION)),)
+	$(MAKE) REVISION=$(NEXT_REVISION_$(REVISION)) signoff
 endif
 
 # LAYOUT PICTURE
