@@ -145,7 +145,7 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - The edited synthesized netlist and the layout's netlist are each proved against the RTL with the change.
      - ``make REVISION=alarm equiv-patched equiv-layout`` (and ``eco_alarm``), sign-off's rtl check, the testbench
-       on the final netlist
+       on the final netlist, run r036
    * - A3
      - Software cannot tell a 1.2 part from a 1.1 part: ``ID``, ``CONFIG`` and the rest of the register map are the
        same, so a 1.2 driver on a 1.1 part leaves an alarm set until the core reset.
@@ -169,13 +169,16 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
        the extraction without fill.
      - low
      - The new cells stand in the bin stage, away from the loop, and only the nets of the change are routed again.
-     - ``make REVISION=eco_alarm fill-timing``
+       The drift update with fill came out at +0.137 ns, above 1.1's +0.007 ns.
+     - ``make REVISION=eco_alarm fill-timing``, run r036
    * - A7
      - Timing with fill judges slack alone: the worst net's 247 fF with the fill's 12.4% and the 1.12 scale reaches
        about 311 fF, over the 300 fF limit of a register output.
      - low
-     - Open. The grounded fill bounds the load from above, and sign-off checks the limits without fill.
-     - not covered, listed as open
+     - ``make fill-timing`` now holds every corner's worst load and slew with fill to the Liberty limits. It found
+       two intake queue flops at 314 and 310 fF on both 1.1 layouts, which the 1.2 revisions give the next drive
+       strength. Release 1.1 keeps them, met without fill.
+     - ``make REVISION=alarm fill-timing`` (and ``eco_alarm``), run r036
    * - A8
      - The plan's event rate used four-lane figures. With three lanes a busy lane makes up to 44.6 M/s of events,
        above a third of the 130 M/s output.

@@ -329,6 +329,33 @@ timing report. Of that, 16 ps came from the trunk net ``clknet_2_0__f_clk``, whi
 extraction, being 5 um longer and having 27 fF more coupling to the new routes beside it. The other 7 ps came from the
 next two stages, whose nets gained 7 fF.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds two revisions, ``mfta_alarm`` (the base with the off-kind alarm clear) and ``mfta_eco_alarm`` (the
+ECO revision with it), built by ``make REVISION=alarm`` and ``make REVISION=eco_alarm`` into ``build/mfta_alarm`` and
+``build/mfta_eco_alarm`` (Media flow timing analyzer interface, Kind off). Each is its 1.1 revision's routed layout
+with the change added by script, so it keeps that revision's outline, pins and their order, supply straps and grid,
+macro placements, clock tree and scan order (sign-off's frozen table, our frozen-start check).
+
+The spare gates could not carry the change (run r035), so both revisions change in the base layers. Each holds 41
+new cells beside the three bin stages, the repairs' buffers, and two intake queue flops of the next drive strength.
+The masks that change against the revision's 1.1 GDS, from the two filled GDS files compared layer by layer
+(``make REVISION=alarm mask-layers``, and ``eco_alarm``, run r036):
+
+- changed in both revisions: Activ, GatPoly, Cont, NWell, pSD, Metal1 to Metal5 and Via1 to Via4, so every mask up to
+  Metal5 is ordered again;
+- unchanged in both: TopVia1, TopMetal1 (grid and fill, the same 28,710 pieces), TopVia2 and TopMetal2.
+
+The fill of the changed metal layers differs only around the new wires: a few hundred of 90,000 to 180,000 pieces a
+layer (run r036). The block's registers do not show the release, so software cannot tell a 1.2 part from a 1.1 part
+by reading the block. The chip must identify the release by its own means.
+
+With the fill's bound, the load on two intake queue flops (``u_intake.gen_queue[2].entry[87]`` and ``entry[91]``)
+is 314 and 310 fF against the Liberty limit of 300 fF on both 1.1 layouts. The timing with fill did not check loads
+until release 1.2 (run r036). The 1.2 revisions give both flops the next drive strength. On the 1.1 layouts the
+limit is met without fill (276 fF in sign-off), and floating fill adds less than the grounded bound.
+
 Constraints for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

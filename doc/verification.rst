@@ -311,6 +311,11 @@ its class is off and the clear without the old alarm bit, which then suppresses 
 therefore turns the other kinds off while the kind under test is on, and has a step with set level 2 and clear
 level 9.
 
+The whole sign-off runs of both revisions (run r036) passed the bench on the RTL and both netlists from three random
+starts and all ones, with 99.6% of lines and 99.1% of branches covered, and caught 29 of 30 and 17 of 20 control
+mutants with the default draw. Survivor 16 was proved equivalent there, and the control survivors are 105, 106 and
+107 of the base.
+
 Known gaps
 ----------
 
@@ -328,8 +333,6 @@ Known gaps
   most 10 a run). No race puts a ``THRESH`` write that turns a kind off against records of a flow whose alarm is set.
 - The model's count of clears of a kind that is off means something only in a passing run. On a wrong RTL a missing
   clear event is taken for a dropped one, the model keeps the alarm and counts the next sample again.
-- Coverage, gate-level simulation and whole sign-off runs of the release 1.2 revisions are not part of the figures
-  above.
 - No stuck-at fault simulation was run on either revision. Scan is tested by shifting through the chains only.
 - The engine proofs run one reset. That a later one is covered rests on the base runs starting from free registers
   and a free watched mark, and is not checked by a run of its own. They cover functional mode only.
