@@ -645,7 +645,7 @@ endif
 # LAYOUT PICTURE
 # The picture of the final layout is generated here from the DEF and committed for the README.
 .PHONY: picture-fails
-PICTURE := doc/layout$(if $(filter eco,$(REVISION)),_eco).png
+PICTURE := doc/layout$(if $(filter-out base,$(REVISION)),_$(REVISION)).png
 draw_picture = $(PYTHON_EXE) flow/picture.py $(1) $(2) --lef $(KIT_CELL_LEF) $(KIT_SRAM_LEF) \
     --title "$(DESIGN) $(REVISION) revision, final layout" $(3)
 picture: $(FINAL_DEF)

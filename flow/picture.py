@@ -34,6 +34,7 @@ TAGGED_KINDS = ["issue", "rate", "loop", "bin"]
 LANE_NAME = re.compile(r"gen_lane\[(\d+)\]\.u_lane\.(.*)")
 ENGINE_NAME = re.compile(r"gen_engine\[(\d+)\]\.")
 SPARE_NAME = re.compile(r"spare_lane(\d+)_")
+ALARM_NAME = re.compile(r"alarm_cell_(\d+)_")      # release 1.2's cells of the bin stage
 LANE_UNITS = [
     (re.compile(r"u_issue\."), "issue"),
     (re.compile(r"u_rate_conv\."), "rate"),
@@ -227,6 +228,9 @@ def unit_of(name):
     match = SPARE_NAME.match(name)
     if match:
         return "spare", int(match.group(1))
+    match = ALARM_NAME.match(name)
+    if match:
+        return "bin", int(match.group(1))
     for pattern, kind in COMMON_UNITS:
         if pattern.match(name):
             return kind, None
