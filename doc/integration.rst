@@ -661,5 +661,7 @@ Targets and results). For integration the open points are:
   maximum rules. The kit's rules for the flow's extractor are nominal only. Its minimum and maximum rules are for
   Magic, which we have not run on the block.
 - The models have not been compared with flat timing of the block inside a chip.
+- Release 1.2 (Revisions above) is not released yet: the full-rule run of ``mfta_eco_alarm``'s filled GDS and the
+  release run from a fresh clone with the hand-off of all four revisions are open.
 - Each lane has a cluster of spare gates beside its loop for metal-only changes (Media flow timing analyzer
   specification, Floorplan). Their inputs are tied low and their outputs are open.
