@@ -642,6 +642,12 @@ ifneq ($(NEXT_REVISION_$(REVISION)),)
 	$(MAKE) REVISION=$(NEXT_REVISION_$(REVISION)) signoff
 endif
 
+# A changed revision's sign-off reads its patched sources, which the release 1.2 layouts don't build: their
+# change is made on the routed 1.1 database.
+ifneq ($(REVISION),base)
+signoff: $(ECO_SRC)/design.json
+endif
+
 # LAYOUT PICTURE
 # The picture of the final layout is generated here from the DEF and committed for the README.
 .PHONY: picture-fails
