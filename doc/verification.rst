@@ -44,7 +44,7 @@ Mutants
 With the default draw every mutant is caught but three control mutants, which the bars allow. The runs named
 below reach each of them, as prints in a scratch copy of the RTL with the mutation in the named instance showed,
 and with the mutation made by hand every run passed in Verilator and in the four-state simulator. For each of them
-we have a proof that no port shows it.
+we have a proof that no port shows it, on z3 (the checks below).
 
 =============================== ========================= ====================================================
 Survivor                        Run that reaches it       Why no port shows it
@@ -66,46 +66,77 @@ the inverted issue flag         differ in 26 cycles, the  second cycle of the wr
 
 The checks are in tb/mutants, run by ``prove.sh`` from the project's root with SBY. Each puts the unmutated and
 the mutated module side by side, fed alike, and runs once more on a mutant that the testbench catches, where it
-must fail.
+must fail with a trace.
 
-=========================== ============== =====================================================================
-Check                       Result         What it shows
-=========================== ============== =====================================================================
-``rate_unit_issue``         proved         107: the multiply operand, the host read data and, outside the cycle
-                            (k-induction)  after a write, the rates agree at every lane clock edge, given the
-                                           lane's host fields. The rates reach the rest of the converter only
-                                           through the first two.
-``rate_lane_lane``          proved (PDR)   lane 1 from a core reset, every input free: the host fields name at
-                                           most one rate word, are zero in reset, change only into a host slot
-                                           or into fields that name no rate, and stay for the edge after a write
-                                           slot, which has no slot and ``frame_phase`` high
-``engine_reset_busy_base``  proved (BMC,   105 in lane 1, the mutated form in all three engines, from a core
-                            74 steps)      reset, every input free but that no record and no host operation
-                                           reaches the lane before its clear ends. Both forms read one free SRAM
-                                           word. The checks are that their reads and writes are alike, apart
-                                           from writes of the mutated form alone, that no read meets a word
-                                           where the two memories may differ (one free word watched), and that
-                                           the read data agree whenever the lane finishes a histogram read.
-``engine_reset_busy_step``  proved         the induction step of the same check
-                            (induction
-                            step, depth
-                            24)
-``engine_reset_write_base`` proved (BMC,   106 in lane 0, as ``engine_reset_busy_base``
-                            74 steps)
-``engine_reset_write_step`` proved         the induction step of the same check
-                            (induction
-                            step, depth
-                            24)
-=========================== ============== =====================================================================
+Every check runs on z3 and none on Yices, because the installed Yices can pass a false property where a proof covers
+a 64-bit sum. The k-induction and bounded runs use SBY's ``smtbmc`` engine with z3. Both ``rate_lane`` runs use ABC's
+``pdr``, and ``aigsmt z3`` makes SBY replay each counterexample in z3 to write its trace, which it would otherwise do
+in Yices. The engine checks have a limit of 21,600 s (6 hours) a run and the rate checks one of 9000 s (2.5 hours).
+``prove.sh`` fails on any run that does not give its expected
+result, and prints a run that ended without a verdict as not proved, with the step in which the solver stopped.
 
-The bad cases are mutant 104 (the rate holding register written at every edge) for ``rate_unit_holding_bad``,
-mutant 25 with mutant 21 (a host slot in every cycle that takes no host operation, and a clear after reset of one
-word, so that host operations come within the bounded depth) for ``rate_lane_slot_bad``, mutant 101 (the
-engine's clock gate enable inverted) for ``engine_reset_gate_bad_base`` and mutant 3 (the engine's ``op_clear_q``
-stuck at 1) for ``engine_reset_clear_bad_step``. Each fails with a trace. ``prove.sh`` passes. Its run for this
-section took 17 minutes on four cores, 11 of them in the engine's base runs. The checks rest on a model of
-the kit's latch clock gate written from its simulation model, and the engine checks on free loop samples, which
-cover every operation that the bin stage can make. Scan mode is not covered.
+=============================== ========== ================ =========================================================
+Check                           Engine     Result           What it shows
+=============================== ========== ================ =========================================================
+``rate_unit_issue``             smtbmc z3  proved           107: the multiply operand, the host read data and,
+                                           (k-induction),   outside the cycle after a write, the rates agree at
+                                           7.9 min          every lane clock edge, given the lane's host fields. The
+                                                            rates reach the rest of the converter only through
+                                                            the first two.
+``rate_lane_lane``              abc pdr    proved, 4 s      lane 1 from a core reset, every input free: the host
+                                                            fields name at most one rate word, are zero in reset,
+                                                            change only into a host slot or into fields that name
+                                                            no rate, and stay for the edge after a write slot,
+                                                            which has no slot and ``frame_phase`` high
+``engine_reset_busy_base``      smtbmc z3  proved to 74     105 in lane 1, the mutated form in all three engines,
+                                           steps (bounded), from a core reset, every input free but that no record
+                                           3 h 51 min       and no host operation reaches the lane before its
+                                                            clear ends. Both forms read one free SRAM word. The
+                                                            checks are that their reads and writes are alike,
+                                                            apart from writes of the mutated form alone, that no
+                                                            read meets a word where the two memories may differ
+                                                            (one free word watched), and that the read data agree
+                                                            whenever the lane finishes a histogram read.
+``engine_reset_busy_step``      smtbmc z3  step proved      the induction step of the same check
+                                           (depth 24),
+                                           4.1 min
+``engine_reset_write_base``     smtbmc z3  proved to 74     106 in lane 0, as ``engine_reset_busy_base``
+                                           steps (bounded),
+                                           3 h 5 min
+``engine_reset_write_step``     smtbmc z3  step proved      the induction step of the same check
+                                           (depth 24),
+                                           4.2 min
+``rate_unit_holding_bad``       smtbmc z3  fails in step 2, mutant 104: the rate holding register written at every
+                                           1 s              edge
+``rate_lane_slot_bad``          abc pdr    fails in step    mutant 25 with mutant 21: a host slot in every cycle
+                                           13, 4 s          that takes no host operation, and a clear after reset
+                                                            of one word, so that host operations come early and
+                                                            the trace stays short
+``engine_reset_gate_bad_base``  smtbmc z3  fails in step    mutant 101: the engine's clock gate enable inverted
+                                           35, 17.3 min
+``engine_reset_clear_bad_step`` smtbmc z3  induction step   mutant 3: the engine's ``op_clear_q`` stuck at 1
+                                           fails, 20.2 min
+=============================== ========== ================ =========================================================
+
+Each failing case fails with a trace. Every run gave its expected result and ``prove.sh`` passed. Its run for this
+section (``make mutant-proofs`` on four cores with the settings committed with it, from 10:14 to 14:13 UTC on
+2026-12-27) took 3 hours 59 minutes, nearly all of it in the engine base runs (``engine_reset_busy_base`` 3 h 51 min,
+``engine_reset_write_base`` 3 h 5 min); every other run ended within 21 minutes. It shared the machine with the
+release run r038 on eight more cores. Two earlier runs with a limit of 2.5 hours stopped the base runs in steps 65
+to 67 and 70 to 71 of 74, without a verdict. In the run of commit ``af5aa59`` the base runs passed on ABC's ``bmc3``,
+which is neither of the two engines above, so that result no longer counts. The checks rest on a model of the kit's
+latch clock gate written from its simulation model, and the engine checks on free loop samples, which cover every
+operation that the bin stage can make. Scan mode is not covered.
+
+Before the limit was raised to 6 hours, these settings were tried on both base runs, outside the run above:
+
+- smtbmc with z3 without the check that the assumptions can be met at each step, which they always can because they
+  bind inputs alone: stopped in steps 68 and 69 at 2.5 hours;
+- the same with the model unrolled, with a gate-level model, or with z3's incremental solver held to 20 s a query
+  before its fallback: each fell behind that run by step 48 and was stopped after 20 to 40 minutes;
+- only steps 62 to 73 checked, as one part of a split run: no verdict in step 62 after 50 minutes;
+- ABC's ``pdr`` with ``aigsmt z3``, on the whole property from the reset (75 minutes) and with every assertion held
+  to the first 74 steps (88 minutes): 13 to 15 of the 20 properties proved and the rest open.
 
 The engine checks are one k-induction in two runs, because the clear after reset takes 512 frames, far beyond a
 bounded check, and the states before its third word cannot be described simply. Each base run starts from the reset
@@ -334,6 +365,8 @@ Known gaps
 - The model's count of clears of a kind that is off means something only in a passing run. On a wrong RTL a missing
   clear event is taken for a dropped one, the model keeps the alarm and counts the next sample again.
 - No stuck-at fault simulation was run on either revision. Scan is tested by shifting through the chains only.
+- The proofs of survivors 105 and 106 are a k-induction in two runs: a bounded base run of 74 steps from the reset
+  and an induction step of depth 24 (above). The base runs take about 3 to 4 hours each on z3.
 - The engine proofs run one reset. That a later one is covered rests on the base runs starting from free registers
   and a free watched mark, and is not checked by a run of its own. They cover functional mode only.
 

@@ -28,7 +28,7 @@ PYTHON
 
 # rate converter: unmutated, mutant 107 and the caught mutant 104. Lane issue with the caught mutant 25, and with
 # the caught mutant 21 as well, which ends the clear after reset at its first word, so that host operations come
-# within the depth of a bounded check.
+# early and the counterexample stays short.
 mutate mfta_rate_conv.sv rate_conv_unmutated.sv mfta_rate_conv mfta_rate_conv_unmutated
 mutate mfta_rate_conv.sv rate_conv_issue.sv mfta_rate_conv mfta_rate_conv_mutated \
     "assign rate_write = issue_host & host_write;@@assign rate_write = ~issue_host & host_write;"
@@ -70,9 +70,20 @@ for task in rate_unit_issue:PASS rate_unit_holding_bad:FAIL rate_lane_lane:PASS 
         seen=$(cat $name/status 2>/dev/null | cut -d ' ' -f 1)
         ;;
     esac
-    echo "$name: $seen (expected $expected)"
     if [ "$seen" != "$expected" ]; then
         status=1
     fi
+
+    # An undecided run is not proved. The step in which the solver stopped is printed with it.
+    case $seen in
+    PASS|FAIL)
+        ;;
+    *)
+        reached=$(sed -n 's/.*\(Checking assertions in\|Trying induction in\) step \([0-9]*\)\.\..*/\2/p' \
+            $name/engine_0/logfile*.txt 2>/dev/null | tail -n 1)
+        seen="${seen:-no verdict}, not proved${reached:+, stopped in step $reached}"
+        ;;
+    esac
+    echo "$name: $seen (expected $expected)"
 done
 exit $status
