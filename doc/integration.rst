@@ -347,6 +347,9 @@ The masks that change against the revision's 1.1 GDS, from the two filled GDS fi
   Metal5 is ordered again;
 - unchanged in both: TopVia1, TopMetal1 (grid and fill, the same 28,710 pieces), TopVia2 and TopMetal2.
 
+The comparison also lists prBoundary (189/4), the cells' outline layer, as changed with the new cells; it is a
+drawing layer, not a mask.
+
 The fill of the changed metal layers differs only around the new wires: a few hundred of 90,000 to 180,000 pieces a
 layer (run r036). The block's registers do not show the release, so software cannot tell a 1.2 part from a 1.1 part
 by reading the block. The chip must identify the release by its own means.
@@ -661,7 +664,8 @@ Targets and results). For integration the open points are:
   maximum rules. The kit's rules for the flow's extractor are nominal only. Its minimum and maximum rules are for
   Magic, which we have not run on the block.
 - The models have not been compared with flat timing of the block inside a chip.
-- Release 1.2 (Revisions above) is not released yet: the full-rule run of ``mfta_eco_alarm``'s filled GDS and the
-  release run from a fresh clone with the hand-off of all four revisions are open.
+- Release 1.2 (Revisions above) is not released yet. Its release run r038 signed off all four revisions from a fresh
+  clone and collected their hand-off, with release 1.1's files at the sums of r033; the full-rule run of
+  ``mfta_eco_alarm``'s filled GDS is open.
 - Each lane has a cluster of spare gates beside its loop for metal-only changes (Media flow timing analyzer
   specification, Floorplan). Their inputs are tied low and their outputs are open.
