@@ -492,7 +492,8 @@ or in a 2 um band along the block's edge, so the chip's wires can reach the pins
 floating, and LVS passes with it (run r030).
 
 With its fill, the block's global densities are the following, in % of its outline (run r030). The kit's window rules
-on the filled layers pass in runs r031 (base) and r034 (ECO).
+on the filled layers pass in runs r031 (base) and r034 (ECO), and on the release 1.2 revisions in runs r037
+(``mfta_alarm``) and r039 (``mfta_eco_alarm``).
 
 =========== ======= ======= ======= ======= ======= ========== ========== ======= =========
 Layer       Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2  Activ   GatPoly
@@ -656,7 +657,8 @@ GDS, with the project's own checks passing after them. The state of every target
 Targets and results). For integration the open points are:
 
 - The kit's extra DRC rules and its density rules ran on the filled layouts outside the release runs (Metal fill
-  above, runs r031 and r034): no marker of either deck on either layout. Two global density rules are the chip's to meet: TopMetal2's and Activ's.
+  above, runs r031 and r034 on release 1.1, r037 and r039 on release 1.2): no marker of either deck on any of the four
+  layouts. Two global density rules are the chip's to meet: TopMetal2's and Activ's.
 - Sign-off times the block without its fill. The fill's load was bounded with the flow's own timer (run r030).
 - The static drop was analysed with ideal supplies at the block's TopMetal1 pins; the chip's grid adds its own share.
 - The timing models cover the functional mode only.
@@ -664,8 +666,8 @@ Targets and results). For integration the open points are:
   maximum rules. The kit's rules for the flow's extractor are nominal only. Its minimum and maximum rules are for
   Magic, which we have not run on the block.
 - The models have not been compared with flat timing of the block inside a chip.
-- Release 1.2 (Revisions above) is not released yet. Its release run r038 signed off all four revisions from a fresh
-  clone and collected their hand-off, with release 1.1's files at the sums of r033; the full-rule run of
-  ``mfta_eco_alarm``'s filled GDS is open.
+- Release 1.2 (Revisions above) is declared from its release run r038, which signed off all four revisions from a
+  fresh clone and collected their hand-off, with release 1.1's files at the sums of r033. The full-rule runs r037 and
+  r039 checked the two filled GDS files that it ships, on the digests of r038.
 - Each lane has a cluster of spare gates beside its loop for metal-only changes (Media flow timing analyzer
   specification, Floorplan). Their inputs are tied low and their outputs are open.

@@ -113,5 +113,6 @@ Full rules, density and timing with fill
 
 A release run leaves the kit's extra rules out. On the ``mfta_alarm`` digest above, run r037 ran the main and extra
 decks and density to their verdicts: every rule clean, density failing only AFil.g and TM2.c, the chip's global
-rules. The ``mfta_eco_alarm`` digest has not been through the full rules yet. ``make fill-timing`` and ``make
+rules. On the ``mfta_eco_alarm`` digest, run r039 (after this record was first written) did the same with the same
+verdicts (runs/r039_full_rules_eco_alarm.rst). ``make fill-timing`` and ``make
 alarm-slack`` were not run here; their figures in run r036 are on the same DEFs, which give the same GDS digests.

@@ -37,3 +37,4 @@ r035,2026-12-27,3d71c93,reach of the spare gates for release 1.2 (edit on the sp
 r036,2026-12-27,3d71c93,release 1.2 revisions (mfta_alarm and mfta_eco_alarm: base-layer change; SIGNOFF PASS in both whole runs),3,0.298,0.000,0.063,0,0,3992791
 r037,2026-12-27,9a521af,full rule deck and density on the filled mfta_alarm GDS (every rule clean; AFil.g and TM2.c chip's),3,n/a,n/a,n/a,n/a,0,n/a
 r038,2026-12-27,8d091e5,release run of 1.2 (four levels from a fresh clone; SIGNOFF PASS four times; hand-off with 1.1 at r033's sums),3,0.298,0.000,0.057,0,0,3996210
+r039,2026-12-27,daebe47,full rule deck and density on the filled mfta_eco_alarm GDS (every rule clean; AFil.g and TM2.c chip's),3,n/a,n/a,n/a,n/a,0,n/a
