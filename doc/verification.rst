@@ -367,6 +367,12 @@ Known gaps
 - No stuck-at fault simulation was run on either revision. Scan is tested by shifting through the chains only.
 - The proofs of survivors 105 and 106 are a k-induction in two runs: a bounded base run of 74 steps from the reset
   and an induction step of depth 24 (above). The base runs take about 3 to 4 hours each on z3.
+- Survivor 16 (lane 0's ``host_op`` register without reset) has no proof of our own and no test that shows it. In
+  the release run r038 the command's proof of it ended without a verdict in ``mfta`` and ``mfta_alarm``, and it
+  proved the same mutant of the same source file equivalent in ``mfta_eco``. A comparison of two copies of lane 0 on
+  ABC's ``pdr``, with the SRAM ports shared, was tried and reached no verdict, so it is not in tb/mutants: every user
+  of ``host_op`` lies behind a register pair that differs until the first host operation, so register
+  correspondence merges almost nothing, and a proof needs an invariant written by hand as in the engine checks.
 - The engine proofs run one reset. That a later one is covered rests on the base runs starting from free registers
   and a free watched mark, and is not checked by a run of its own. They cover functional mode only.
 
