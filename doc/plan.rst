@@ -66,27 +66,30 @@ Issue of a record
 ~~~~~~~~~~~~~~~~~
 
 At issue the lane reads the flow's configuration (enable and class), its ``first`` bit and its last arrival, kept in
-512 ns units as a 32-bit count ``last``. With ``now = arrival_ns[40:9]`` the difference ``diff = now - last`` is taken
-modulo 2^32. The first row that applies decides:
+512 ns units as a 55-bit count ``last``. With ``now = arrival_ns[63:9]`` the difference ``diff = now - last`` is taken
+as a signed number, exactly, over the whole range of ``arrival_ns``. A packet counts as reordered only in the late
+window of 1 to 2^17 units (up to 67 ms) before ``last``. The first row that applies decides:
 
 ==============================================  ===============================================================
 Case                                            Operation issued
 ==============================================  ===============================================================
 flow disabled                                   a record that changes nothing
-``first`` set, or ``diff`` from 2^17 to 2^31-1  with ``ts_first`` set, a first record, ``first`` cleared and
+``first`` set                                   with ``ts_first`` set, a first record, ``first`` cleared and
                                                 ``last = now``; otherwise a record that changes nothing
-``diff`` from 2^31 up (a reordered packet)      a record with gap 0; ``last`` unchanged
+``diff`` of 2^17 or more (a silence)            as with ``first`` set
+``diff`` below -2^17 (over 2^17 units late)     as with ``first`` set
+``diff`` from -2^17 to -1 (a reordered packet)  a record with gap 0; ``last`` unchanged
 ``diff`` from 4096 to 2^17 - 1                  a step with gap 4095 and ``last = last + 4095``; the record stays
                                                 at the head of the queue
-``diff`` up to 4095                             a record with gap ``diff``; ``last = now``
+``diff`` from 0 to 4095                         a record with gap ``diff``; ``last = now``
 ==============================================  ===============================================================
 
 The ``first`` bit lives in the issue stage, where operations of a lane pass one at a time in frame order, so a record
 issued in the frame right after an initialisation sees it. Reset and every initialisation set it.
 
 A host operation may take a frame between two steps of one record. The steps keep the 12-bit gap of the loop exact for flows whose packets are up to 2^17 x 512 ns (67 ms) apart, such as
-one ancillary packet a video frame. A step advances the phase by drift times 4095 and changes nothing else. Longer
-silences restart the flow.
+one ancillary packet a video frame. A step advances the phase by drift times 4095 and changes nothing else. Every
+silence of 2^17 units or more, of any length that ``arrival_ns`` can span, restarts the flow.
 
 Records with ``ts_first`` clear are coast records. All packets of a video frame carry one RTP timestamp while their
 arrival times advance, so only the first packet of each timestamp measures the offset. A coast record advances the
