@@ -11,25 +11,20 @@ BASE_RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/
 endif
 
 # REVISIONS
-# A revision other than base is built in a folder of its own, from a copy of the sources with its patches of
-# eco/ applied, on top of a routed database of an earlier revision. REVISION=eco is the functional ECO (drift
-# rounding) on the base. REVISION=alarm and REVISION=eco_alarm add the off-kind alarm clear of release 1.2 to
-# the base and to the ECO revision.
+# The ECO revision is built in a folder of its own, from a copy of the sources with its patches of eco/
+# applied, on top of the base's routed database: REVISION=eco is the functional ECO (drift rounding).
+# The change scripts, patches and configurations of release 1.2's revisions on the routed 1.1 layouts
+# (flow/alarm_*, flow/mask_layers.py, eco/alarm_*, eco/eco_alarm_*, signoff/mfta_alarm* and
+# signoff/mfta_eco_alarm*) stay in the tree outside the build; they run at commit b449315.
 REVISION ?= base
 BASE_DIR := build/$(DESIGN)
 REVISION_PATCHES_eco := eco/rtl.patch eco/bench.patch
-REVISION_PATCHES_alarm := eco/alarm_rtl.patch eco/alarm_bench.patch eco/alarm_signature_file.patch
-REVISION_PATCHES_eco_alarm := $(REVISION_PATCHES_eco) eco/alarm_rtl.patch eco/alarm_bench.patch eco/eco_alarm_signature_file.patch
 REVISION_SIGNATURES_eco := eco/signatures.txt
-REVISION_SIGNATURES_alarm := eco/alarm_signatures.txt
-REVISION_SIGNATURES_eco_alarm := eco/eco_alarm_signatures.txt
-REVISION_TESTS_alarm := +test=alarm_off
-REVISION_TESTS_eco_alarm := $(REVISION_TESTS_alarm)
 ifeq ($(REVISION),base)
 BUILD_DIR ?= $(BASE_DIR)
 RTL_FILES ?= $(BASE_RTL_FILES)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-else ifneq ($(filter eco alarm eco_alarm,$(REVISION)),)
+else ifeq ($(REVISION),eco)
 BUILD_DIR ?= build/$(DESIGN)_$(REVISION)
 ECO_SRC := $(BUILD_DIR)/src
 RTL_FILES ?= $(addprefix $(ECO_SRC)/,$(BASE_RTL_FILES))
@@ -37,7 +32,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_$(REVISION).toml
 ECO_PATCHES := $(REVISION_PATCHES_$(REVISION))
 ECO_SIGNATURES := $(REVISION_SIGNATURES_$(REVISION))
 else
-$(error REVISION is base, eco, alarm or eco_alarm, not $(REVISION))
+$(error REVISION is base or eco, not $(REVISION))
 endif
 
 include tools/tools.mk
@@ -130,122 +125,10 @@ $(ECO_SRC)/applied: $(BASE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.sh) des
 	python3 -c 'import json, sys; d = json.load(open("design.json")); s = sys.argv[1] + "/"; \
 	    d["files"] = [s + f for f in d["files"]]; d["bench"]["files"] = [s + f for f in d["bench"]["files"]]; \
 	    d["model"] = s + d["model"]; d["bench"]["data"] = [sys.argv[2]]; d["bench"]["plusargs"] += sys.argv[3:]; \
-	    json.dump(d, open(s + "design.json", "w"), indent=2)' $(ECO_SRC) $(ECO_SIGNATURES) $(REVISION_TESTS_$(REVISION))
+	    json.dump(d, open(s + "design.json", "w"), indent=2)' $(ECO_SRC) $(ECO_SIGNATURES)
 	@touch $@
 $(RTL_FILES) $(ECO_SRC)/design.json: $(ECO_SRC)/applied
 eco-sources: $(ECO_SRC)/applied
-endif
-
-ifneq ($(filter alarm eco_alarm,$(REVISION)),)
-# RELEASE 1.2 START
-# The 1.1 layout that the alarm change starts from: the base's for alarm, the ECO revision's for eco_alarm.
-START_DIR := $(if $(filter eco_alarm,$(REVISION)),build/$(DESIGN)_eco,$(BASE_DIR))
-
-# REACH OF THE SPARE GATES
-# The nets that the change taps, found in the start's final netlist, and the intended edit on the spare
-# clusters timed with estimated wires at the slow corner in a session of its own. Nothing is written back.
-.PHONY: alarm-reach
-ALARM_REACH := build/alarm_reach/$(REVISION)
-alarm-reach:
-	@for file in $(START_DIR)/route.odb $(START_DIR)/final/$(DESIGN).v; do \
-	    test -f $$file || { echo "alarm reach: $$file is missing"; exit 1; }; done
-	@mkdir -p $(ALARM_REACH)
-	@python3 flow/alarm_nets.py $(START_DIR)/final/$(DESIGN).v $(ALARM_REACH)/plan.txt --liberty $(CHECK_LIBERTY) \
-	    --lanes $(LANES) > $(ALARM_REACH)/nets.log 2>&1 || { tail -n 5 $(ALARM_REACH)/nets.log; exit 1; }
-	@$(call check_layout,flow/alarm_reach.tcl,REACH_DB=$(START_DIR)/route.odb REACH_PLAN=$(ALARM_REACH)/plan.txt \
-	    REACH_OUTPUT=$(ALARM_REACH)/reach.txt,$(ALARM_REACH)/reach.log) || { tail -n 20 $(ALARM_REACH)/reach.log; exit 1; }
-	@sed -n '1,/^# limit violations before/p' $(ALARM_REACH)/reach.txt
-
-# BASE-LAYER CHANGE
-# The spares can't carry the change (alarm-reach), so new cells go in beside the bin stage of the start's
-# routed database, and the same edit goes into the start's synthesized netlist for the sign-off's equivalence.
-START_REVISION := $(if $(filter eco_alarm,$(REVISION)),eco,base)
-START_SYNTH := $(if $(filter eco_alarm,$(REVISION)),$(START_DIR)/eco/$(DESIGN).v,$(START_DIR)/synth/$(DESIGN).v)
-$(START_DIR)/route.odb: FORCE
-	$(MAKE) REVISION=$(START_REVISION) route
-$(START_DIR)/final/$(DESIGN).v: FORCE
-	$(MAKE) REVISION=$(START_REVISION) final
-$(START_SYNTH): FORCE
-	$(MAKE) REVISION=$(START_REVISION) $@
-
-ALARM_PLAN := $(BUILD_DIR)/eco/plan.txt
-ALARM_PLAN_SYNTH := $(BUILD_DIR)/eco/plan_synth.txt
-alarm_nets = python3 flow/alarm_nets.py $(1) $(2) --liberty $(CHECK_LIBERTY) --lanes $(LANES) > $(2:.txt=.log) 2>&1 || \
-    { tail -n 5 $(2:.txt=.log); exit 1; }
-$(ALARM_PLAN): flow/alarm_nets.py flow/eco_patch.py $(START_DIR)/final/$(DESIGN).v
-	@mkdir -p $(@D)
-	@$(call alarm_nets,$(START_DIR)/final/$(DESIGN).v,$@)
-$(ALARM_PLAN_SYNTH): flow/alarm_nets.py flow/eco_patch.py $(START_SYNTH)
-	@mkdir -p $(@D)
-	@$(call alarm_nets,$(START_SYNTH),$@)
-
-# The start's drivers whose load with its own fill, extracted as a grounded net and scaled as sign-off scales the
-# slow corner, is over the Liberty limit. The change gives them the next drive strength.
-ALARM_LOADS := $(BUILD_DIR)/eco/loads.txt
-START_FILL_BOXES := $(START_DIR)/fill/$(DESIGN)_fill.txt
-$(START_FILL_BOXES): FORCE
-	$(MAKE) REVISION=$(START_REVISION) fill
-$(ALARM_LOADS): flow/alarm_loads.tcl flow/fill_extract.tcl flow/spef_scale.py $(START_DIR)/final/$(DESIGN).v $(START_FILL_BOXES)
-	@mkdir -p $(@D)
-	@$(call check_layout,flow/fill_extract.tcl,FILL_DB=$(START_DIR)/final.odb FILL_BOXES=$(START_FILL_BOXES) \
-	    FILL_SPEF=$(@D)/start_filled.spef,$(@D)/start_filled.log) || { tail -n 5 $(@D)/start_filled.log; exit 1; }
-	@python3 flow/spef_scale.py $(@D)/start_filled.spef $(@D)/start_filled_slow.spef 1.12
-	@$(call check_layout,flow/alarm_loads.tcl,LOADS_DB=$(START_DIR)/final.odb LOADS_SPEF=$(@D)/start_filled_slow.spef \
-	    LOADS_OUTPUT=$@.new,$(@D)/loads.log) || { tail -n 5 $(@D)/loads.log; exit 1; }
-	@grep '^alarm loads:' $(@D)/loads.log
-	@mv $@.new $@
-
-export ALARM_START := $(START_DIR)
-export ALARM_START_NETLIST := $(START_SYNTH)
-$(SUMS)/eco: flow/alarm_eco.tcl flow/alarm_edit.tcl $(FLOW) $(ALARM_PLAN) $(ALARM_LOADS) $(START_DIR)/route.odb FORCE
-	$(call content_sum)
-$(BUILD_DIR)/eco_route.odb: export ALARM_PLAN = $(BUILD_DIR)/eco/plan.txt
-$(BUILD_DIR)/eco_route.odb: export ALARM_LOADS = $(BUILD_DIR)/eco/loads.txt
-$(BUILD_DIR)/eco_route.odb: $(SUMS)/eco
-	$(call layout_step,alarm_eco)
-
-ECO_NETLIST := $(BUILD_DIR)/eco/$(DESIGN).v
-$(SUMS)/eco_netlist: flow/alarm_netlist.tcl flow/alarm_edit.tcl flow/settings.tcl $(ALARM_PLAN_SYNTH) $(START_SYNTH) FORCE
-	$(call content_sum)
-$(ECO_NETLIST): export ALARM_PLAN = $(BUILD_DIR)/eco/plan_synth.txt
-$(ECO_NETLIST): $(SUMS)/eco_netlist
-	$(call layout_step,alarm_netlist)
-flow: $(ECO_NETLIST)
-
-# ALARM PATHS
-# Each lane's worst setup slack into the event flops that the alarm compare loads, on the start's layout and on
-# this one, each without and with fill, from the extractions of make fill-timing (run in both revisions first).
-.PHONY: alarm-slack
-ALARM_SLACK := build/alarm_slack/$(REVISION)
-START_FILL_TIMING := build/fill_timing/$(START_REVISION)
-alarm-slack:
-	@mkdir -p $(ALARM_SLACK)
-	@for pair in start:$(START_DIR):$(START_FILL_TIMING) change:$(BUILD_DIR):$(FILL_TIMING); do \
-	    name=$$(echo $$pair | cut -d : -f 1); folder=$$(echo $$pair | cut -d : -f 2); timing=$$(echo $$pair | cut -d : -f 3); \
-	    for variant in unfilled filled; do out=$(ALARM_SLACK)/$$name.$$variant; \
-	        $(call check_layout,flow/alarm_slack.tcl,SLACK_DB=$$folder/final.odb SLACK_SPEF=$$timing/$$variant/slow.spef \
-	            SLACK_OUTPUT=$$out.txt LANES=$(LANES),$$out.log) || { tail -n 5 $$out.log; exit 1; }; \
-	        tail -n 1 $$out.txt | grep -qx end || { echo "alarm slack: $$out.txt did not run to its end"; exit 1; }; \
-	        grep -v '^end' $$out.txt; \
-	    done; \
-	done
-
-# MASK LAYERS
-# The layers of the GDS that differ from the start's, for the chip's mask order. The grid's layers and the chip's
-# must not. The failing case adds a rectangle on TopMetal2 to the new layout as it is read.
-.PHONY: mask-layers mask-layers-fails
-KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-MASK_UNCHANGED := TopVia1 TopMetal1 TopVia2 TopMetal2
-mask_layers = $(PYTHON_EXE) flow/mask_layers.py $(START_DIR)/final/$(DESIGN).gds $(GDS) --layer-properties $(KIT_LAYERS) \
-    --unchanged $(MASK_UNCHANGED) $(1) > $(2) 2>&1
-mask-layers: $(GDS)
-	@mkdir -p $(CHECKS)
-	@$(call mask_layers,,$(CHECKS)/mask_layers.txt); status=$$?; cat $(CHECKS)/mask_layers.txt; \
-	    $(call expect,$(CHECKS)/mask_layers.txt,mask layers,$$status)
-mask-layers-fails: $(GDS)
-	@mkdir -p $(CHECKS)
-	@$(call mask_layers,--damage TopMetal2,$(CHECKS)/mask_layers_bad.txt); \
-	    $(call expect_fail,$(CHECKS)/mask_layers_bad.txt,mask layers,TopMetal2)
 endif
 
 ifeq ($(REVISION),eco)
@@ -419,9 +302,6 @@ checks: check-reset-x check-scan check-clocks equiv
 ifeq ($(REVISION),eco)
 checks: check-eco-frozen equiv-layout equiv-patched
 endif
-ifneq ($(filter alarm eco_alarm,$(REVISION)),)
-checks: check-eco-frozen equiv-layout equiv-patched mask-layers
-endif
 
 # SIMULATION MODELS
 # The kit's flop models change Q in the same time step as their clock pin, which loses bits behind a clock
@@ -547,12 +427,12 @@ equiv-fails: $(NETLIST)
 
 ifneq ($(REVISION),base)
 # FROZEN BASE
-# A revision keeps its start's macro placements and scan order. The ECO's new register is the one flop added to
-# a chain; the alarm change adds none.
+# The ECO revision keeps the base's macro placements and scan order. Its new register is the one flop added to
+# a chain.
 .PHONY: check-eco-frozen check-eco-frozen-fails
-FROZEN_START := $(if $(filter eco_alarm,$(REVISION)),build/$(DESIGN)_eco,$(BASE_DIR))
-FROZEN_START_REVISION := $(if $(filter eco_alarm,$(REVISION)),eco,base)
-ECO_ADDED := $(if $(filter eco,$(REVISION)),$(ECO_NEW_REGISTER))
+FROZEN_START := $(BASE_DIR)
+FROZEN_START_REVISION := base
+ECO_ADDED := $(ECO_NEW_REGISTER)
 BASE_CHAINS := $(FROZEN_START)/checks/scan/scan_chains.txt
 $(FROZEN_START)/checks/scan/scan_netlist.v: FORCE
 	$(MAKE) REVISION=$(FROZEN_START_REVISION) $@
@@ -603,7 +483,7 @@ early: $(BUILD_DIR)/place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
 ci: ci-function flow check-flow check-flow-fails early check-floorplan check-floorplan-final check-floorplan-fails \
-    check-reset-x check-scan check-clocks equiv-layout views check-views check-views-fails ci-eco ci-alarm
+    check-reset-x check-scan check-clocks equiv-layout views check-views check-views-fails ci-eco
 
 # The ECO revision's bench, its layout on the routed base, the flow gate, the frozen base and scan shift.
 .PHONY: ci-eco ci-revision eco-bench
@@ -612,14 +492,6 @@ ci-eco:
 ci-revision: eco-bench flow eco-patch-fails check-flow check-eco-frozen check-eco-frozen-fails check-scan
 eco-bench: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_$(REVISION)_bench
-
-# The revisions of release 1.2: bench, layout to the final views (the fill stays out of CI), flow gate, frozen
-# start and scan shift.
-.PHONY: ci-alarm ci-alarm-revision
-ci-alarm:
-	$(MAKE) REVISION=alarm ci-alarm-revision
-	$(MAKE) REVISION=eco_alarm ci-alarm-revision
-ci-alarm-revision: eco-bench final check-flow check-eco-frozen check-scan
 
 # MUTANT PROOFS
 # The surviving control mutants side by side with the unmutated units in formal checks, each with a caught
@@ -631,10 +503,8 @@ mutant-proofs:
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks.
 .PHONY: signoff picture
-# Each revision goes on to the next: base, eco, alarm, eco_alarm.
+# The base goes on to the ECO revision.
 NEXT_REVISION_base := eco
-NEXT_REVISION_eco := alarm
-NEXT_REVISION_alarm := eco_alarm
 signoff: flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) REVISION=$(REVISION) check-flow checks
@@ -642,8 +512,7 @@ ifneq ($(NEXT_REVISION_$(REVISION)),)
 	$(MAKE) REVISION=$(NEXT_REVISION_$(REVISION)) signoff
 endif
 
-# A changed revision's sign-off reads its patched sources, which the release 1.2 layouts don't build: their
-# change is made on the routed 1.1 database.
+# The ECO revision's sign-off reads its patched sources, which its layout alone does not build.
 ifneq ($(REVISION),base)
 signoff: $(ECO_SRC)/design.json
 endif

@@ -45,7 +45,8 @@
       "+test=reg_reset",
       "+test=reset_min",
       "+test=product",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=alarm_off"
     ]
   },
   "spec": "doc/plan.rst",

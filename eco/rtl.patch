@@ -1,8 +1,7 @@
 diff --git a/rtl/mfta.sv b/rtl/mfta.sv
-index b011fe1..b2a733b 100644
 --- a/rtl/mfta.sv
 +++ b/rtl/mfta.sv
-@@ -75,6 +75,7 @@ module mfta #(
+@@ -75,6 +75,7 @@
  
    // LANES
    logic                   freeze;
@@ -10,7 +9,7 @@ index b011fe1..b2a733b 100644
    logic [LANES-1:0]       clear_done;
    logic [LANES-1:0]       host_valid;
    logic                   host_we;
-@@ -107,6 +108,7 @@ module mfta #(
+@@ -107,6 +108,7 @@
        .host_done   (host_done[lane]),
        .host_rdata  (host_rdata[lane]),
        .freeze      (freeze),
@@ -18,7 +17,7 @@ index b011fe1..b2a733b 100644
        .clear_done  (clear_done[lane]),
        .evt_push    (evt_push[lane]),
        .evt_word    (evt_word[lane]),
-@@ -170,6 +172,7 @@ module mfta #(
+@@ -170,6 +172,7 @@
      .clear_done  (clear_done),
      .core_ready  (core_ready),
      .freeze      (freeze),
@@ -27,10 +26,9 @@ index b011fe1..b2a733b 100644
      .host_we     (host_we),
      .host_addr   (host_addr),
 diff --git a/rtl/mfta_lane.sv b/rtl/mfta_lane.sv
-index d760349..18debf9 100644
 --- a/rtl/mfta_lane.sv
 +++ b/rtl/mfta_lane.sv
-@@ -23,6 +23,7 @@ module mfta_lane
+@@ -23,6 +23,7 @@
    output logic [31:0]           host_rdata,
  
    input  logic                  freeze,
@@ -38,7 +36,7 @@ index d760349..18debf9 100644
    output logic                  clear_done,
  
    output logic                  evt_push,
-@@ -236,6 +237,7 @@ module mfta_lane
+@@ -236,6 +237,7 @@
      .l1_class       (stage_class[6]),
      .l2_state_write (stage_state_write[7]),
      .l2_flow        (stage_flow[7]),
@@ -47,10 +45,9 @@ index d760349..18debf9 100644
      .bin_drift      (bin_drift),
      .bin_latency    (bin_latency),
 diff --git a/rtl/mfta_loop.sv b/rtl/mfta_loop.sv
-index da6c129..1a2d802 100644
 --- a/rtl/mfta_loop.sv
 +++ b/rtl/mfta_loop.sv
-@@ -25,6 +25,7 @@ module mfta_loop
+@@ -25,6 +25,7 @@
    input  logic [1:0]  l1_class,
    input  logic        l2_state_write,
    input  logic [4:0]  l2_flow,
@@ -58,7 +55,7 @@ index da6c129..1a2d802 100644
  
    output logic [63:0] bin_wander,
    output logic [15:0] bin_drift,
-@@ -333,13 +334,18 @@ module mfta_loop
+@@ -333,13 +334,18 @@
    // A shifted error outside 17 bits saturates whatever the drift, so only 18 bits are added.
    logic [63:0] drift_step;
    logic        drift_step_fits;
@@ -79,10 +76,9 @@ index da6c129..1a2d802 100644
    always_comb begin
      if (!drift_step_fits) begin
 diff --git a/rtl/mfta_reg_core.sv b/rtl/mfta_reg_core.sv
-index 7c75e92..b25ee1a 100644
 --- a/rtl/mfta_reg_core.sv
 +++ b/rtl/mfta_reg_core.sv
-@@ -15,6 +15,7 @@ module mfta_reg_core #(
+@@ -15,6 +15,7 @@
    input  logic [LANES-1:0]       clear_done,
    output logic                   core_ready,
    output logic                   freeze,
@@ -90,7 +86,7 @@ index 7c75e92..b25ee1a 100644
  
    output logic [LANES-1:0]       host_valid,
    output logic                   host_we,
-@@ -131,10 +132,12 @@ module mfta_reg_core #(
+@@ -131,10 +132,12 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        freeze <= 1'b0;
@@ -103,7 +99,7 @@ index 7c75e92..b25ee1a 100644
        end
        if (scratch_write) begin
          scratch <= host_wdata;
-@@ -175,7 +178,7 @@ module mfta_reg_core #(
+@@ -175,7 +178,7 @@
      case (host_addr[2:0])
        3'd0:    global_rdata = BLOCK_ID;
        3'd1:    global_rdata = BLOCK_CONFIG;

@@ -1,19 +1,8 @@
 # HAND-OFF
-# Every revision's views and the run records in build/handoff, with the sha256 of every file. Release 1.1's two
-# revisions must give the sums that its release run gave, file for file, since the later revisions' frozen starts
-# and mask comparison rest on those layouts: the target stops on any difference.
-.PHONY: handoff handoff-release11-fails
+# Both revisions' views and the run records in build/handoff, with the sha256 of every file.
+.PHONY: handoff
 HANDOFF := build/handoff
-HANDOFF_REVISIONS := base eco alarm eco_alarm
-RELEASE11_SUMS := runs/r033_handoff.sha256
-
-# $(call same_as_release11,FOLDER): the base and eco folders under FOLDER hold exactly release 1.1's files and sums
-same_as_release11 = expected=$$(grep -c -E '  \./(base|eco)/' $(RELEASE11_SUMS)); \
-    found=$$(cd $(1) && find base eco -type f | wc -l); \
-    test "$$expected" -gt 0 && test "$$found" = "$$expected" || { echo "hand-off: $$found files in base and eco, release 1.1 has $$expected"; exit 1; }; \
-    grep -E '  \./(base|eco)/' $(RELEASE11_SUMS) | (cd $(1) && sha256sum -c --quiet) || \
-    { echo "hand-off: base or eco differs from release 1.1 ($(RELEASE11_SUMS))"; exit 1; }; \
-    echo "hand-off: base and eco equal release 1.1, $$found files"
+HANDOFF_REVISIONS := base eco
 
 handoff:
 	for revision in $(HANDOFF_REVISIONS); do $(MAKE) REVISION=$$revision views || exit 1; done
@@ -22,19 +11,9 @@ handoff:
 	    case $$revision in base) folder=$(BASE_DIR)/views ;; *) folder=build/$(DESIGN)_$$revision/views ;; esac; \
 	    cp $(addprefix $$folder/,$(notdir $(VIEW_FILES))) $(HANDOFF)/$$revision || exit 1; \
 	done
-	@$(call same_as_release11,$(HANDOFF))
 	cp -r runs $(HANDOFF)/runs
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off: $$(ls $(HANDOFF)/base | wc -l) views a revision in $(HANDOFF)"
-
-# A copy of the hand-off's base and eco folders with one byte of the base netlist changed must be refused.
-handoff-release11-fails:
-	@test -d $(HANDOFF)/base && test -d $(HANDOFF)/eco || { echo "hand-off: run make handoff first"; exit 1; }
-	@rm -rf $(HANDOFF)_bad && mkdir -p $(HANDOFF)_bad && cp -r $(HANDOFF)/base $(HANDOFF)/eco $(HANDOFF)_bad/
-	@printf '//' >> $(HANDOFF)_bad/base/$(DESIGN).v
-	@if ( $(call same_as_release11,$(HANDOFF)_bad) ) > $(HANDOFF)_bad/check.log 2>&1; then \
-	    cat $(HANDOFF)_bad/check.log; echo "the hand-off took a changed base netlist"; exit 1; fi
-	@grep 'differs from release 1.1' $(HANDOFF)_bad/check.log && echo "the hand-off refused a changed base netlist"
 
 # HAND-OFF VIEWS
 # $(VIEWS) holds what chip integration takes from the final layout: GDS, abstract, netlist, and for each corner

@@ -61,6 +61,9 @@ package mfta_model_pkg;
     // HISTOGRAMS, index ((lane * ENGINES + engine) * FLOWS + flow) * BINS + bin
     bit [31:0] counts[];
 
+    // STATISTICS
+    int        off_clears = 0;             // samples that clear an alarm only because its kind is off
+
     function new(int lanes = 4);
       lane_count = lanes;
       rate_hold = new[lanes];
@@ -199,11 +202,11 @@ package mfta_model_pkg;
         counts[index] = counts[index] + 1;
     endfunction
 
-    // Alarm rule for one kind with a sample
+    // Alarm rule for one kind with a sample. A set level of 0 turns the kind off, and its sample clears the alarm.
     static function bit alarm_next(bit state, bit [3:0] level, bit [3:0] set_level, bit [3:0] clear_level);
       if (!state && set_level != 0 && level >= set_level)
         return 1;
-      if (state && level < clear_level)
+      if (state && (set_level == 0 || level < clear_level))
         return 0;
       return state;
     endfunction
@@ -323,9 +326,12 @@ package mfta_model_pkg;
       levels = class_thresh[class_entry];
       next_alarms = alarms[index];
       for (int kind = 0; kind < ENGINES; kind++)
-        if (valid[kind])
+        if (valid[kind]) begin
           next_alarms[kind] = alarm_next(alarms[index][kind], sample_bins[kind][3:0], levels[8 * kind +: 4],
                                          levels[8 * kind + 4 +: 4]);
+          if (alarms[index][kind] && !next_alarms[kind] && sample_bins[kind][3:0] >= levels[8 * kind + 4 +: 4])
+            off_clears++;
+        end
       changed = next_alarms ^ alarms[index];
       if (changed != 0) begin
         result.has_event = 1;

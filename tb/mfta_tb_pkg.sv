@@ -286,6 +286,8 @@ package mfta_tb_pkg;
     longint      observed_cycle[8][$];
     longint      matched_cycle[8][$];
     bit [2:0]    event_alarms[8][32] = '{default: '{default: 0}};
+    int          flow_events[8][32] = '{default: '{default: 0}};
+    bit [63:0]   flow_last_event[8][32] = '{default: '{default: 0}};
 
     // statistics
     int          records = 0;
@@ -425,6 +427,8 @@ package mfta_tb_pkg;
       observed[lane].push_back(data);
       observed_cycle[lane].push_back(at);
       event_alarms[lane][int'(data[60:56])] = data[52:50];
+      flow_events[lane][int'(data[60:56])]++;
+      flow_last_event[lane][int'(data[60:56])] = data;
       advance(lane, 0);
     endfunction
 
