@@ -42,12 +42,13 @@ module mfta_issue
   localparam logic [7:0] WINDOW = 8'(8'h10 + LANE_INDEX);
   localparam logic [2:0] LANE_FIELD = 3'(LANE_INDEX);
   localparam logic [11:0] LONG_GAP = 12'hFFF;
+  localparam int UNITS = 55;                         // arrival_ns[63:9]
 
   // FLOW TABLE
   logic [FLOWS-1:0]       flow_enable;
   logic [FLOWS-1:0][1:0]  flow_class;
   logic [FLOWS-1:0]       flow_first;
-  logic [FLOWS-1:0][31:0] flow_last;
+  logic [FLOWS-1:0][UNITS-1:0] flow_last;
 
   // SLOT
   // The issue register loads at the end of the second cycle of a frame.
@@ -69,8 +70,8 @@ module mfta_issue
   logic        head_enable;
   logic [1:0]  head_class;
   logic        head_first;
-  logic [31:0] head_last;
-  logic [31:0] now;
+  logic [UNITS-1:0] head_last;
+  logic [UNITS-1:0] now;
 
   assign head_flow = queue_head[HEAD_FLOW +: 5];
   assign head_arrival = queue_head[HEAD_ARRIVAL +: 64];
@@ -81,16 +82,23 @@ module mfta_issue
   assign head_class = flow_class[head_flow];
   assign head_first = flow_first[head_flow];
   assign head_last = flow_last[head_flow];
-  assign now = head_arrival[40:9];
+  assign now = head_arrival[63:9];
+
+  // a is b + 1 exactly where a + ~b is zero with a zero bit on top of both, which needs no carry chain
+  function automatic logic is_next(logic [UNITS-18:0] a, logic [UNITS-18:0] b);
+    logic [UNITS-17:0] sum;
+    logic [UNITS-17:0] carry;
+    sum = {1'b0, a} ^ ~{1'b0, b};
+    carry = {a | ~b, 1'b0};
+    return sum == carry;
+  endfunction
 
   // LONG-GAP TEST
   // The pop depends on this test and goes back to the intake in the same cycle, so the test
-  // avoids a 32-bit subtract. Bits 31:17 of now - last are zero when the upper parts differ by
-  // the borrow out of bits 16:0, and bits 16:12 come from a short subtract.
+  // avoids a wide subtract. Bits 54:17 of now - last are zero when the upper parts differ by
+  // exactly the borrow out of bits 16:0, and bits 16:12 come from a short subtract.
   logic        borrow_low;
   logic        borrow_mid;
-  logic [14:0] upper_sum;
-  logic [14:0] upper_carry;
   logic        upper_equal;
   logic        upper_next;
   logic        upper_zero;
@@ -100,12 +108,8 @@ module mfta_issue
 
   assign borrow_low = now[11:0] < head_last[11:0];
   assign borrow_mid = now[16:0] < head_last[16:0];
-  assign upper_equal = (now[31:17] == head_last[31:17]);
-
-  // now[31:17] - last[31:17] is one where now + ~last is zero, which needs no carry chain.
-  assign upper_sum = now[31:17] ^ ~head_last[31:17];
-  assign upper_carry = {now[30:17] | ~head_last[30:17], 1'b0};
-  assign upper_next = (upper_sum == upper_carry);
+  assign upper_equal = (now[UNITS-1:17] == head_last[UNITS-1:17]);
+  assign upper_next = is_next(now[UNITS-1:17], head_last[UNITS-1:17]);
 
   assign upper_zero = borrow_mid ? upper_next : upper_equal;
   assign gap_high = now[16:12] - head_last[16:12] - 5'(borrow_low);
@@ -210,7 +214,7 @@ module mfta_issue
   logic        queue_enable;
   logic        queue_first;
   logic        queue_ts_first;
-  logic [31:0] queue_last;
+  logic [UNITS-1:0] queue_last;
   logic        host_slot;
   logic        host_slot_init;
   logic        clear_slot;
@@ -275,18 +279,28 @@ module mfta_issue
   assign issue_clear = clear_slot;
 
   // CYCLE 0: CASE OF THE RECORD
-  logic [31:0] issue_now;
-  logic [31:0] diff;
-  logic        reordered;
-  logic        restart;
-  logic        load_case;
-  logic        track_case;
-  logic        first_record;
+  // With b the borrow out of bits 16:0, the upper part of the exact difference is u - v - b. It is
+  // zero for a short gap and minus one for a packet in the late window; anything else restarts.
+  logic [UNITS-1:0] issue_now;
+  logic [11:0]      gap;
+  logic             issue_borrow;
+  logic             issue_equal;
+  logic             issue_ahead;
+  logic             issue_behind;
+  logic             reordered;
+  logic             restart;
+  logic             load_case;
+  logic             track_case;
+  logic             first_record;
 
-  assign issue_now = issue_arrival[40:9];
-  assign diff = issue_now - queue_last;
-  assign reordered = diff[31];
-  assign restart = (diff >= 32'h0002_0000) & (diff < 32'h8000_0000);
+  assign issue_now = issue_arrival[63:9];
+  assign gap = issue_now[11:0] - queue_last[11:0];
+  assign issue_borrow = issue_now[16:0] < queue_last[16:0];
+  assign issue_equal = (issue_now[UNITS-1:17] == queue_last[UNITS-1:17]);
+  assign issue_ahead = is_next(issue_now[UNITS-1:17], queue_last[UNITS-1:17]);
+  assign issue_behind = is_next(queue_last[UNITS-1:17], issue_now[UNITS-1:17]);
+  assign reordered = issue_borrow ? issue_equal : issue_behind;
+  assign restart = ~reordered & ~(issue_borrow ? issue_ahead : issue_equal);
   assign load_case = queue_enable & (queue_first | restart);
   assign track_case = queue_enable & ~load_case & ~queue_step;
   assign first_record = load_case & queue_ts_first;
@@ -296,7 +310,7 @@ module mfta_issue
     issue_state_write = host_slot_init;
     issue_loop_mode = LOOP_ZERO;
     issue_samples = 3'b000;
-    issue_gap = diff[11:0];
+    issue_gap = gap;
     if (queue_slot) begin
       if (first_record) begin
         issue_valid = 1'b1;
@@ -322,11 +336,11 @@ module mfta_issue
 
   // Flow table updates at the end of cycle 0
   logic        update_last;
-  logic [31:0] update_last_value;
+  logic [UNITS-1:0] update_last_value;
   logic        update_first_clear;
 
   assign update_last = queue_slot & (first_record | (track_case & ~reordered) | queue_step);
-  assign update_last_value = queue_step ? queue_last + 32'(LONG_GAP) : issue_now;
+  assign update_last_value = queue_step ? queue_last + UNITS'(LONG_GAP) : issue_now;
   assign update_first_clear = queue_slot & first_record;
 
   // FLOW TABLE WRITES (cycle 0)
