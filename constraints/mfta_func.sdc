@@ -19,9 +19,8 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # MODE
-# Functional mode holds the scan enable and the test mode low.
+# Functional mode holds the scan enable and the test mode low, so the SRAMs are enabled.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode keeps the reset synchronizers in the reset path.
 set_case_analysis 0 [get_ports scan_mode]
 
 # DRIVERS AND LOADS

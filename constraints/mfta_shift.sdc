@@ -18,9 +18,9 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # MODE
-# Shift mode selects the scan data input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode bypasses the reset synchronizers.
+# scan_en has no case value here, so that its port budget below times it to the scan enable of every flop
+# and clock gate. Capture paths are timed at the shift period with it.
+# scan_mode high holds every SRAM disabled.
 set_case_analysis 1 [get_ports scan_mode]
 # The tester holds both resets released while the chains shift.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
