@@ -613,7 +613,9 @@ may drive them from any logic. The models give them a setup arc against their cl
 Reset           Minimum length                       Notes
 ==============  ===================================  ===========================================================
 ``rst_n``       4 ``clk`` cycles (30.8 ns)           clears the ``clk`` domain, then every engine clears its
-                                                     SRAM for about 1,030 cycles before ``rec_ready`` rises
+                                                     SRAM, and ``rec_ready`` rises 1,042 ``clk`` cycles after
+                                                     ``rst_n`` rises (one later where a lane's synchronizer
+                                                     releases an edge later)
 ``reg_rst_n``   2 ``reg_clk`` cycles (40 ns)         clears the ``reg_clk`` side of the register port only
 ==============  ===================================  ===========================================================
 
@@ -631,6 +633,9 @@ Every flop but those of the reset synchronizers is a scan flop. There are 16 cha
 - Shift runs at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` high (mode ``shift``).
 - ``scan_mode`` high holds every SRAM disabled and lets the tester drive the resets through ``rst_n`` and
   ``reg_rst_n``, which are held released while shifting.
+- The 576 SRAM capture flops load DOUT at capture. DOUT changes only on a read, and the clear after ``rst_n`` writes
+  without reading, so from power-up they load an undefined word until each SRAM has been read once. The chip's
+  patterns must mask those flops unless the test set-up reads each SRAM before ``scan_mode`` rises.
 - In functional use ``scan_en`` and ``scan_mode`` must be tied low.
 
 The timing models are of the functional mode, in which ``scan_en`` and ``scan_mode`` are constant and have no arcs.

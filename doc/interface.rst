@@ -15,7 +15,7 @@ Port              Dir    Width  Clock         Edge    Budget (input / output)
 ================  =====  =====  ============  ======  ===========================================
 ``clk``           in     1                    north   130 MHz core clock, pin at the middle of the edge
 ``rst_n``         in     1      async         north   core reset, active low
-``reg_clk``       in     1                    north   50 MHz register port clock, asynchronous to ``clk``
+``reg_clk``       in     1                    north   register port clock, 400 kHz to 50 MHz, asynchronous to ``clk``
 ``reg_rst_n``     in     1      async         north   register port reset, active low
 ``rec_valid``     in     1      ``clk``       west    2.9 ns
 ``rec_data``      in     112    ``clk``       west    2.9 ns
@@ -69,9 +69,10 @@ Event interface
 
 An event is transferred at a rising edge of ``clk`` where ``evt_valid`` and ``evt_ready`` are both high. ``evt_valid``
 and ``evt_data`` come from flops and stay unchanged until the transfer. The block never waits for ``evt_ready`` on the
-measurement path: a lane whose event queue (8 entries) is full drops the event (see Alarms below). The output flops
-hold one more event of any lane, so with ``evt_ready`` low and no other lane's event waiting, a lane drops its tenth
-event and later ones.
+measurement path: a lane whose event queue (8 entries) is full drops the event (see Alarms below). A queue that holds
+8 events at the start of a cycle is full for that cycle, even when its head moves to the output flops in it. The output
+flops hold one more event of any lane, so with ``evt_ready`` low and no other lane's event waiting, a lane drops its
+tenth event and later ones.
 
 ==============  =========  ==================================================================
 Field           Bits       Meaning
@@ -106,8 +107,20 @@ a lane at or above ``LANES`` return 0, and writes there are ignored. A read of a
 write to a read-only register is ignored. Bits not listed read 0 and ignore writes.
 
 Accesses are served one at a time. An access to a lane register or a histogram becomes an operation in that lane's
-pipeline, which takes the next frame of the lane ahead of any waiting record. An access to a global register is served
-without the lane.
+pipeline, which takes the next frame of the lane ahead of any waiting record. Every access in the range of a lane below
+``LANES`` (``B`` to ``B + 0xFF``), mapped or not, and every histogram read of engines 0 to 2 of such a lane takes one
+frame of that lane (a ``CLEAR`` write takes the frames of its clear words). Histogram writes, engine 3, lanes at or
+above ``LANES``, the global registers and every other address are served without a lane.
+
+Once the core is out of reset and clear, latency counts from the ``reg_clk`` edge that takes the request, which is the
+first edge with ``reg_req`` high, or up to two edges later right after a previous access. A lane operation issues at
+the frame start on the fifth to seventh ``clk`` edge after it (the sixth or seventh when the lane is idle, because its
+clock gate opens first). The access completes at the ``clk`` edge that ends cycle 13 of the operation, or of its last
+clear word (Media flow timing analyzer specification, Lane pipeline), and without a lane at the fourth ``clk`` edge
+after the taking edge. ``reg_ack`` rises at the third ``reg_clk`` edge after completion, so an access without a lane
+takes at most four ``reg_clk`` cycles from the taking edge. With ``reg_clk`` at 20 ns and ``reg_req`` raised at a
+``reg_clk`` edge, the block acknowledges an access without a lane 100 ns later and a lane access 200 to 240 ns later
+(220 to 240 ns when the lane is idle). A synchronizer that resolves late adds one cycle of its clock.
 
 Register map
 ~~~~~~~~~~~~
@@ -180,9 +193,10 @@ fills, so ``rec_ready`` falls for all lanes once that queue is full.
 Freeze
 ~~~~~~
 
-While ``freeze`` is set, records change no histogram count. Tracking, alarms and events go on as usual. Records whose
-histogram update falls within the crossing of the ``CONTROL`` write (about 8 ``clk`` cycles around it) may or may not
-be counted.
+While ``freeze`` is set, records change no histogram count. Tracking, alarms and events go on as usual. A ``CONTROL``
+write changes ``freeze`` and ``truncate`` at one ``clk`` edge between the ``reg_clk`` edge that takes the write and
+``reg_ack`` rising. A record whose cycle 10 (``freeze``) or cycle 7 (``truncate``) falls between the two may see either
+value.
 
 Drift rounding (ECO revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,8 +205,8 @@ The base revision truncates the drift step. The ECO revision rounds it half up, 
 ``sat16(drift + (error >>> kd) + r)``, where ``r`` is bit ``kd - 1`` of ``error`` when ``kd`` is not 0 and
 ``truncate`` is clear, and 0 otherwise. ``truncate`` is clear after the core reset. With it set, the ECO revision gives
 the base revision's results at every port and register, which keeps them comparable with instruments in the field.
-Records whose drift update falls within the crossing of the ``CONTROL`` write may be rounded or truncated. Software can
-tell the revisions apart by writing ``truncate`` and reading it back.
+A write of ``truncate`` takes effect as Freeze above states. Software can tell the revisions apart by writing
+``truncate`` and reading it back.
 
 Alarms
 ~~~~~~
@@ -275,8 +289,10 @@ Reset         What it does alone                                            Mini
               state, alarms, configuration, counters, event queues and the
               core side of the crossing. Records and events in flight are
               lost. ``rec_ready`` and ``evt_valid`` fall at once. After
-              release every engine clears its memory (about 1,030 cycles),
-              then ``rec_ready`` rises and register accesses are served.
+              release every engine clears its memory. ``rec_ready``
+              rises 1,042 ``clk`` cycles after ``rst_n`` rises, or one
+              later where a lane's synchronizer releases an edge later,
+              and register accesses are served from then on.
 ``reg_rst_n`` Clears the ``reg_clk`` side of the register port: ``reg_ack`` 2 ``reg_clk`` cycles (40 ns)
               falls and the access in progress is forgotten. The core keeps
               its configuration and state.

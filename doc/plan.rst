@@ -47,9 +47,9 @@ flow within it. The parser ties each 10GbE port to one lane. The block has three
 worst case of 119 M records/s with three ports on a lane at most (44.6 M/s against 65 M/s).
 
 The intake registers every record at the port. One cycle later it is written into its lane's queue of four entries, or
-dropped and counted when its lane is not below ``LANES``. ``rec_ready`` is a flop. It is high when the core is out of
-reset and clear, and every lane queue has room for the record in the input register, the record that may be accepted
-at this edge and one more. A lane that has just issued frees an entry in the same cycle.
+dropped and counted when its lane is not below ``LANES``. ``rec_ready`` is a flop. It is high after an edge at which
+the core is out of reset and clear and every lane queue holds at most two records after this edge, counting the input
+register's record in its own lane and the entry that an issue at this edge frees.
 
 Each lane runs in frames of two cycles, counted from the end of its own reset. The lanes' reset synchronizers release
 on the same edge or one apart, so frames of different lanes may be out of step by a cycle, which nothing outside the
@@ -235,7 +235,8 @@ schedule and see the same forwarding.
 
 An engine's operation counts only when its sample exists and ``freeze`` is clear. Clear words write zero words.
 After the core reset each engine clears all 512 words, one a frame, before the block takes records or register
-accesses (about 1,030 cycles). A read just after the reset can therefore never see a count from before it.
+accesses. ``rec_ready`` rises 1,042 ``clk`` cycles after ``rst_n`` rises, or one later where a lane's synchronizer
+releases an edge later. A read just after the reset can therefore never see a count from before it.
 
 Alarms and events
 -----------------
@@ -277,7 +278,7 @@ Clocks, resets and modes
 Clock         Period         Uncertainty setup/hold  Notes
 ============  =============  ======================  =================================================
 ``clk``       7.692 ns       0.23 / 0.05 ns          insertion at most 3.0 ns, skew at most 0.6 ns
-``reg_clk``   20 ns          0.6 / 0.05 ns           asynchronous to ``clk``
+``reg_clk``   20 ns          0.6 / 0.05 ns           400 kHz to 50 MHz, asynchronous to ``clk``
 both, shift   40 ns          as above                mode ``shift``
 ============  =============  ======================  =================================================
 
@@ -296,11 +297,17 @@ Minimum lengths:
 
 - ``rst_n``: 4 ``clk`` cycles. The assertion reaches every flop at once, but each reset synchronizer must hold low for
   two edges after ``rst_n`` returns for its output to release cleanly, and the done level must stay low long enough for
-  the port's two-stage synchronizer to see it fall (one ``reg_clk`` period is 2.6 ``clk`` cycles). Four cycles cover
-  the synchronizer and the done flop is then held low by the clear that follows for over 1,000 cycles.
+  the port's two-stage synchronizer to see it fall (one ``reg_clk`` period is at least 2.6 ``clk`` cycles). Four
+  cycles cover the synchronizer and the done flop is then held low by the clear that follows for over 1,000 cycles.
 - ``reg_rst_n``: 2 ``reg_clk`` cycles. The port's request stays low for the reset and two more ``reg_clk`` cycles of
   synchronizer release, at least 80 ns or 10 ``clk`` cycles, while the core needs three ``clk`` cycles to see it fall
   (two synchronizer stages and its own sample).
+
+The clear after ``rst_n`` also sets the lowest ``reg_clk`` frequency. A read whose done had reached the port's first
+synchronizer stage when ``rst_n`` asserted completes with its data from before the reset two ``reg_clk`` cycles later,
+or three with a late synchronizer (7.5 us at 400 kHz). That must happen before the core serves the read again after
+the clear, at least 8.0 us after ``rst_n`` asserts. Otherwise the port can load the holder after or while the core
+rewrites it.
 
 Scan
 ----
@@ -310,7 +317,9 @@ synchronizer, which stay out of the chains so that shifting never pulses a reset
 ``scan_out[15:0]``, are stitched by location after global placement. Chains 14 and 15 hold the ``reg_clk`` flops. No
 chain ends on a synchronizer's first stage. The SRAM capture flops take DOUT without a bypass mux, because that cycle
 has no room for one, so the SRAM shadow is not covered by scan. ``scan_mode`` holds every SRAM disabled, so that shift
-and capture leave the arrays and their outputs alone and the capture flops load a known word.
+and capture leave the arrays and their outputs alone. DOUT changes only on a read, and the clear after ``rst_n`` writes
+without reading, so from power-up the 576 capture flops load an undefined word until each SRAM has been read once. The
+patterns must mask those flops unless the test set-up reads each SRAM before ``scan_mode`` rises.
 
 Floorplan
 ---------
