@@ -33,6 +33,10 @@ Run                 What it covers
 ``reg_reset``       ``reg_rst_n`` in mid-traffic, during a whole-engine clear and in each cycle of an
                     access, with a slow host
 ``reset_min``       both resets at their minimum lengths, alone and together, from a random state
+``long_silence``    silences from 2^17 - 1 units up to the ends of the arrival range and late packets at
+                    both edges of the late window, each followed by tracked records, with phase and
+                    drift read after every record; runs at the end of ``features``, since the sign-off
+                    command takes at most twelve runs
 =================== ====================================================================================
 
 The sign-off command runs the bench on the RTL, on the synthesized and on the final netlist, measures line and

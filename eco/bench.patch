@@ -33,7 +33,7 @@ diff --git a/model/mfta_model_pkg.sv b/model/mfta_model_pkg.sv
      static function bit [63:0] advance(bit [63:0] old_phase, bit [15:0] old_drift, bit [11:0] gap);
        return old_phase + 64'(sign_extend16(old_drift) * longint'(gap));
      endfunction
-@@ -302,7 +313,7 @@
+@@ -303,7 +314,7 @@
          if (ts_first) begin
            error = longint'(offset - predicted);
            phase[index] = predicted + 64'(error >>> kp);
@@ -42,7 +42,7 @@ diff --git a/model/mfta_model_pkg.sv b/model/mfta_model_pkg.sv
            valid = 3'b111;
          end else begin
            phase[index] = predicted;
-@@ -373,7 +384,7 @@
+@@ -374,7 +385,7 @@
          case (addr)
            16'h0000: return ID_VALUE;
            16'h0001: return {8'd0, 8'(CLASSES), 8'(FLOWS), 5'd0, 3'(lane_count)};
@@ -51,7 +51,7 @@ diff --git a/model/mfta_model_pkg.sv b/model/mfta_model_pkg.sv
            16'h0004: return drop_count;
            16'h0005: return evt_drop_count;
            16'h0006: return rec_count;
-@@ -428,7 +439,10 @@
+@@ -429,7 +440,10 @@
          return;
        if (addr[15:12] == 4'h0) begin
          case (addr)
@@ -228,7 +228,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
    // RANDOM TRAFFIC AND HOST OPERATIONS
  
    // Draws are taken one statement at a time: simulators order the arguments of a call differently.
-@@ -1431,9 +1557,13 @@
+@@ -1468,9 +1594,13 @@
        reg_expect(ADDR_SCRATCH, 32'h5A3C_F069);
        reg_expect(ADDR_CONTROL, 0);
        reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
@@ -244,7 +244,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        reg_write(ADDR_CONTROL, 0);
        reg_expect(ADDR_CONTROL, 0);
        reg_expect(ADDR_EVT_DROP_COUNT, 0);
-@@ -1855,6 +1985,99 @@
+@@ -1892,6 +2022,99 @@
        reg_expect(ADDR_SCRATCH, 32'h5A3C_F069);
      endtask
  
@@ -344,15 +344,15 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
      task test_features();
        features_registers();
        features_rates();
-@@ -1867,6 +2090,7 @@
+@@ -1904,6 +2127,7 @@
        features_clear();
        features_reenable();
        features_counters();
 +      features_rounding();
-     endtask
  
-     task random_setup(int flows_on);
-@@ -2008,6 +2232,8 @@
+       // The sign-off command takes at most twelve runs, so this run carries the long silences too.
+       test_long_silence();
+@@ -2048,6 +2272,8 @@
        bit [31:0] data;
        longint    stalls;
        int        lane;
@@ -361,7 +361,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        quiesce();
        reg_read(ADDR_REC_COUNT, data);
        reg_read(ADDR_DROP_COUNT, data);
-@@ -2017,7 +2243,9 @@
+@@ -2057,7 +2283,9 @@
          reg_write(ADDR_REC_COUNT, 0);
          reg_write(ADDR_DROP_COUNT, 0);
        end
@@ -372,7 +372,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        reg_read(ADDR_CONTROL, data);
        for (int i = 0; i < 2; i++) begin
          lane = rng.below(lanes);
-@@ -2401,6 +2629,8 @@
+@@ -2441,6 +2669,8 @@
        // freeze against records: a wider window, since the control register crosses without the lane
        for (int trial = 0; trial < 8; trial++)
          race_trial(0, 1, 1, ADDR_CONTROL, trial % 2 ? 32'h0 : 32'h1, trial % 8 - 6, 4, 2, "freeze", 30);
@@ -381,7 +381,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        reg_write(ADDR_CONTROL, 0);
  
        // counters read and cleared under traffic, checked against their windows
-@@ -2705,6 +2935,7 @@
+@@ -2745,6 +2975,7 @@
        int        length;
  
        // mid-traffic, then a histogram read of a last cleared word in the first cycle after the reset
@@ -389,7 +389,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        random_setup(8);
  
        // every flow of every lane holds state before the reset
-@@ -2882,6 +3113,7 @@
+@@ -2922,6 +3153,7 @@
        int        length;
  
        // rst_n alone at four cycles, with a write in flight
@@ -397,7 +397,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        random_setup(8);
        random_start();
        value = rng.next32();
-@@ -2902,6 +3134,7 @@
+@@ -2942,6 +3174,7 @@
  
        // reg_rst_n alone at two cycles: the core keeps its state and the traffic goes on
        quiesce();
@@ -405,7 +405,7 @@ diff --git a/tb/mfta_tb.sv b/tb/mfta_tb.sv
        random_setup(8);
        random_start();
        old_value = sb.model.reg_read(ADDR_SCRATCH);
-@@ -2918,6 +3151,7 @@
+@@ -2958,6 +3191,7 @@
        else if (data !== old_value)
          fail($sformatf("SCRATCH reads %h after reg_rst_n, neither %h nor %h", data, old_value, value));
        account(0, ADDR_SCRATCH, 0, data);

@@ -9,9 +9,9 @@ package mfta_model_pkg;
   localparam bit [31:0] COUNT_MAX = 32'hFFFF_FFFF;
 
   // issue table limits, in 512 ns units
-  localparam bit [31:0] STEP_GAP = 32'd4095;
-  localparam bit [31:0] RESTART_DIFF = 32'h0002_0000;
-  localparam bit [31:0] REORDER_DIFF = 32'h8000_0000;
+  localparam longint STEP_GAP = 4095;
+  localparam longint RESTART_DIFF = 64'sd1 <<< 17;
+  localparam longint LATE_WINDOW = 64'sd1 <<< 17;
 
   // rate conversion columns left out
   localparam int LOW_COLUMNS = 44;
@@ -53,7 +53,7 @@ package mfta_model_pkg;
     bit        enable[];
     bit [1:0]  flow_class[];
     bit        first[];
-    bit [31:0] last[];
+    bit [54:0] last[];
     bit [63:0] phase[];
     bit [15:0] drift[];
     bit [2:0]  alarms[];
@@ -225,8 +225,8 @@ package mfta_model_pkg;
       int        flow;
       int        index;
       int        class_entry;
-      bit [31:0] now;
-      bit [31:0] diff;
+      bit [54:0] now;
+      longint    diff;
       bit [11:0] gap;
       bit [47:0] measured;
       bit [63:0] offset;
@@ -273,9 +273,10 @@ package mfta_model_pkg;
       error = 0;
 
       // issue table
-      now = arrival[40:9];
-      diff = now - last[index];
-      if (first[index] || (diff >= RESTART_DIFF && diff < REORDER_DIFF)) begin
+      // Both counts are below 2^55, so the signed 64-bit difference is exact.
+      now = arrival[63:9];
+      diff = longint'({9'd0, now}) - longint'({9'd0, last[index]});
+      if (first[index] || diff >= RESTART_DIFF || diff < -LATE_WINDOW) begin
         if (!ts_first)
           return result;
         first[index] = 0;
@@ -284,16 +285,16 @@ package mfta_model_pkg;
         drift[index] = 0;
         valid = 3'b100;
       end else begin
-        if (diff >= REORDER_DIFF) begin
+        if (diff < 0) begin
           gap = 0;
         end else begin
           while (diff > STEP_GAP) begin
-            phase[index] = advance(phase[index], drift[index], STEP_GAP[11:0]);
-            last[index] = last[index] + STEP_GAP;
+            phase[index] = advance(phase[index], drift[index], 12'(STEP_GAP));
+            last[index] = last[index] + 55'(STEP_GAP);
             result.steps = result.steps + 1;
-            diff = now - last[index];
+            diff = diff - STEP_GAP;
           end
-          gap = diff[11:0];
+          gap = 12'(diff);
           last[index] = now;
         end
 

@@ -1147,6 +1147,43 @@ module mfta_tb;
     return off_case == "" || off_case == name;
   endfunction
 
+  // LONG SILENCES
+  // One flow a lane in class 0 at 90 kHz with kp 3 and kd 9, whose RTP timestamp is the 90 kHz ticks of its arrival
+  // plus 1000. Each record names the row of the issue table that it must take, and the state read after it is
+  // checked against that row, computed from the state read before it. The drift of a tracked record is left to the
+  // model, since the ECO revision rounds it.
+
+  typedef enum int {
+    ROW_NONE,                            // waits for a first record, changes nothing
+    ROW_FIRST,
+    ROW_LATE,                            // gap 0, last kept
+    ROW_TRACK
+  } issue_row_t;
+
+  localparam int SILENCE_KP = 3;
+  localparam int SILENCE_KD = 9;
+  localparam longint LATE_WINDOW_UNITS = 64'sd1 <<< 17;
+
+  bit [63:0] silence_stream[8];          // arrival of the flow's latest record in order
+  bit [54:0] silence_last[8];            // last arrival of the issue table, in 512 ns units
+  bit [63:0] silence_phase[8];
+  bit [31:0] silence_status[8];
+
+  function automatic int silence_flow(int lane);
+    return (5 + 9 * lane) % 32;
+  endfunction
+
+  function automatic bit [111:0] silence_record(int lane, bit [63:0] arrival, bit ts_first);
+    return make_record(lane, silence_flow(lane), arrival, exact_rtp(arrival, HZ_90K * 1_000_000) + 32'd1000,
+                       ts_first);
+  endfunction
+
+  function automatic bit [63:0] measured_offset(bit [111:0] rec);
+    bit [47:0] measured;
+    measured = mfta_model::ticks(rec[103:40], rate_of(HZ_90K)) - {rec[39:8], 16'b0};
+    return {measured, 16'b0};
+  endfunction
+
 
 
   // SUSTAINED WORKLOAD
@@ -1867,6 +1904,9 @@ module mfta_tb;
       features_clear();
       features_reenable();
       features_counters();
+
+      // The sign-off command takes at most twelve runs, so this run carries the long silences too.
+      test_long_silence();
     endtask
 
     task random_setup(int flows_on);
@@ -3192,6 +3232,185 @@ module mfta_tb;
       off_report("stopped flows after the core reset", errors_before);
     endtask
 
+    // LONG SILENCES
+
+    task silence_read(int lane);
+      bit [31:0] high;
+      bit [31:0] low;
+      reg_read(flow_addr(lane, silence_flow(lane), PHASE_HI), high);
+      reg_read(flow_addr(lane, silence_flow(lane), PHASE_LO), low);
+      reg_read(flow_addr(lane, silence_flow(lane), FLOW_STATUS), silence_status[lane]);
+      silence_phase[lane] = {high, low};
+    endtask
+
+    // One record in every lane, `units` of 512 ns after the stream's latest, plus the usual spacing when `spaced`.
+    // With `in_order` the stream goes on from it.
+    task silence_step(string what, longint units, bit spaced, bit in_order, bit ts_first, issue_row_t row);
+      bit [111:0] rec[8];
+      bit [63:0]  arrival;
+      bit [63:0]  offset;
+      bit [63:0]  predicted;
+      bit [63:0]  phase[8];
+      bit [31:0]  status[8];
+      bit [54:0]  now;
+      longint     diff;
+      longint     error;
+      int         flow;
+
+      for (int lane = 0; lane < lanes; lane++) begin
+        arrival = silence_stream[lane] + 64'(units * 512);
+        if (spaced)
+          arrival = arrival + 64'(rng.range(100 * 512, 200 * 512));
+        rec[lane] = silence_record(lane, arrival, ts_first);
+        if (in_order)
+          silence_stream[lane] = arrival;
+        send(rec[lane]);
+      end
+      quiesce();
+
+      for (int lane = 0; lane < lanes; lane++) begin
+        flow = silence_flow(lane);
+        offset = measured_offset(rec[lane]);
+        now = rec[lane][103:49];
+        diff = longint'({9'd0, now}) - longint'({9'd0, silence_last[lane]});
+        phase[lane] = silence_phase[lane];
+        status[lane] = silence_status[lane];
+        case (row)
+          ROW_FIRST: begin
+            phase[lane] = offset;
+            status[lane][19] = 0;
+            status[lane][15:0] = 0;
+          end
+          ROW_LATE, ROW_TRACK: begin
+            if (row == ROW_LATE && (diff < -LATE_WINDOW_UNITS || diff >= 0))
+              fail($sformatf("bench error: %s, lane %0d: %0d units from last is not in the late window", what, lane,
+                             diff));
+            if (row == ROW_TRACK && (diff < 0 || diff >= LATE_WINDOW_UNITS))
+              fail($sformatf("bench error: %s, lane %0d: %0d units from last is not tracked", what, lane, diff));
+            if (row == ROW_LATE)
+              diff = 0;
+            predicted = silence_phase[lane] + 64'(longint'($signed(silence_status[lane][15:0])) * diff);
+            error = longint'(offset - predicted);
+            phase[lane] = predicted + 64'(error >>> SILENCE_KP);
+          end
+          default: ;
+        endcase
+        if (row == ROW_FIRST || row == ROW_TRACK)
+          silence_last[lane] = now;
+
+        silence_read(lane);
+        if (silence_phase[lane] != phase[lane])
+          fail($sformatf("%s, lane %0d flow %0d: phase %h, the issue table gives %h", what, lane, flow,
+                         silence_phase[lane], phase[lane]));
+        if (silence_status[lane][19:16] != status[lane][19:16])
+          fail($sformatf("%s, lane %0d flow %0d: first and alarms %b, the issue table gives %b", what, lane, flow,
+                         silence_status[lane][19:16], status[lane][19:16]));
+        if (row != ROW_LATE && row != ROW_TRACK && silence_status[lane][15:0] != status[lane][15:0])
+          fail($sformatf("%s, lane %0d flow %0d: drift %0d, the issue table gives %0d", what, lane, flow,
+                         drift_of(silence_status[lane]), drift_of(status[lane])));
+      end
+    endtask
+
+    task silence_tracked(string what, int count);
+      for (int i = 0; i < count; i++)
+        silence_step(what, 0, 1, 1, 1, ROW_TRACK);
+    endtask
+
+    function void silence_report(string what, int errors_before);
+      int errors;
+      errors = sb.errors + bench_errors - errors_before;
+      if (errors == 0)
+        $display("long_silence: %s: as the issue table gives", what);
+      else
+        $display("long_silence: %s: %0d errors", what, errors);
+    endfunction
+
+    // The flow initialised and tracked again, so that every case starts alike whatever the one before it did
+    task silence_start(string what);
+      for (int lane = 0; lane < lanes; lane++) begin
+        set_flow(lane, silence_flow(lane), 1, 0);
+        silence_read(lane);
+      end
+      silence_step({what, ", first record"}, 0, 1, 1, 1, ROW_FIRST);
+      silence_tracked({what, ", records after the first"}, 4);
+    endtask
+
+    // Silences of every length up to the 64-bit arrival range, late packets at both edges of the late window
+    task test_long_silence();
+      longint silences[$];
+      string  names[$];
+      string  what;
+      int     errors_before;
+
+      for (int lane = 0; lane < lanes; lane++) begin
+        set_class(lane, 0, HZ_90K, gain_word(SILENCE_KP, SILENCE_KD), shift_word(24, 6, 16), 0);
+        silence_stream[lane] = EPOCH_NOW + 64'(rng.below(1_000_000_000)) * 64'd37;
+        silence_last[lane] = 0;
+      end
+
+      // one unit short of a silence, then silences; after two of them a coast record comes first
+      silences = '{(64'sd1 <<< 17) - 1, 64'sd1 <<< 17, (64'sd1 <<< 17) + 100, (64'sd1 <<< 31) - 1, 64'sd1 <<< 31,
+                   3 * (64'sd1 <<< 30), (64'sd1 <<< 32) + 5, (64'sd1 <<< 32) + (64'sd1 <<< 20)};
+      names = '{"2^17 - 1", "2^17", "2^17 + 100", "2^31 - 1", "2^31", "3 x 2^30", "2^32 + 5", "2^32 + 2^20"};
+      foreach (silences[i]) begin
+        errors_before = sb.errors + bench_errors;
+        what = $sformatf("silence of %s units", names[i]);
+        silence_start(what);
+        if (silences[i] == (64'sd1 <<< 31) || silences[i] == (64'sd1 <<< 32) + 5)
+          silence_step({what, ", coast record"}, silences[i] - 2, 0, 0, 0, ROW_NONE);
+        silence_step(what, silences[i], 0, 1, 1, silences[i] < LATE_WINDOW_UNITS ? ROW_TRACK : ROW_FIRST);
+        silence_tracked({what, ", records after it"}, 9);
+        silence_report(what, errors_before);
+      end
+
+      // late packets; the stream goes on from the last record in order
+      errors_before = sb.errors + bench_errors;
+      what = "packet 2^17 units late";
+      silence_start(what);
+      silence_step(what, -LATE_WINDOW_UNITS, 0, 0, 1, ROW_LATE);
+      silence_tracked({what, ", records after it"}, 9);
+      silence_report(what, errors_before);
+      errors_before = sb.errors + bench_errors;
+      what = "packet 2^17 + 1 units late";
+      silence_start(what);
+      silence_step(what, -LATE_WINDOW_UNITS - 1, 0, 0, 1, ROW_FIRST);
+      silence_step({what, ", next record in order"}, 0, 1, 1, 1, ROW_FIRST);
+      silence_tracked({what, ", records after it"}, 8);
+      silence_report(what, errors_before);
+      errors_before = sb.errors + bench_errors;
+      what = "packet 2^32 + 50 units late";
+      silence_start(what);
+      silence_step(what, -(64'sd1 <<< 32) - 50, 0, 0, 1, ROW_FIRST);
+      silence_step({what, ", next record in order"}, 0, 1, 1, 1, ROW_FIRST);
+      silence_tracked({what, ", records after it"}, 8);
+      silence_report(what, errors_before);
+
+      // ends of the arrival range: a silence of nearly 2^55 units, a packet that much late, back to the present
+      errors_before = sb.errors + bench_errors;
+      silence_start("ends of the arrival range");
+      what = "arrival 2000 units below 2^64 ns";
+      for (int lane = 0; lane < lanes; lane++)
+        silence_stream[lane] = {55'((64'sd1 <<< 55) - 2000), silence_stream[lane][8:0]};
+      silence_step(what, 0, 0, 1, 1, ROW_FIRST);
+      silence_tracked({what, ", records after it"}, 9);
+      what = "arrival 100 units after 0";
+      for (int lane = 0; lane < lanes; lane++)
+        silence_stream[lane] = {55'd100, silence_stream[lane][8:0]};
+      silence_step(what, 0, 0, 1, 1, ROW_FIRST);
+      silence_tracked({what, ", records after it"}, 9);
+      what = "arrival back at the present epoch";
+      for (int lane = 0; lane < lanes; lane++)
+        silence_stream[lane] = EPOCH_NOW + 64'(lane) * 64'd1_000_003;
+      silence_step(what, 0, 0, 1, 1, ROW_FIRST);
+      silence_tracked({what, ", records after it"}, 9);
+      silence_report("ends of the arrival range", errors_before);
+
+      errors_before = sb.errors + bench_errors;
+      for (int lane = 0; lane < lanes; lane++)
+        check_flow_bins(lane, silence_flow(lane));
+      silence_report("histograms", errors_before);
+    endtask
+
     task measure(gen_mode_t mode, int warmup, int window, output real rate);
       ctl.gen_mode = mode;
       wait_clk(warmup);
@@ -3265,6 +3484,7 @@ module mfta_tb;
       "reset_min": run.test_reset_min();
       "workload": run.test_workload();
       "alarm_off": run.test_alarm_off();
+      "long_silence": run.test_long_silence();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     run.end_run();
