@@ -53,7 +53,7 @@ GENERATED_NAME = re.compile(
     r"_\d+_$"
     r"|(rebuffer|fanout|hold|max_length|load_slew|max_cap|input|output|remap)\d+$"
     r"|clkbuf_|clockgate\$_\d+$|sram_clock_buffer_|scan_en_tree_|scan_(en|mode)_port_buffer$"
-    r"|eco_cell_\d+$")
+    r"|eco_(cell|drive)_\d+$")
 FILL_NAME = re.compile(r"FILLER_")
 
 PIN_GROUPS = [
