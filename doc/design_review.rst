@@ -96,8 +96,13 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - The gap saturates at 4095 units (2.1 ms), so a flow with one packet a 60 Hz frame read its drift eight times too
        high.
      - high
-     - Long-gap steps of 4095 units before such a record, up to 2^17 units; longer silences restart the flow.
-     - ``features`` (one packet a frame)
+     - Long-gap steps of 4095 units before such a record, up to 2^17 units. A silence of 2^17 units or more restarts
+       the flow whatever its length, since the last arrival is kept as a 55-bit count of 512 ns units, and only a
+       packet 1 to 2^17 units late counts as reordered.
+     - ``features``: one packet a frame, and its directed part ``long_silence``, which sends silences from 2^17 - 1
+       units to both ends of the arrival range and packets at both edges of the late window, and after every record
+       checks phase, ``first`` bit and alarms in every lane against the issue table, and every read against the
+       model
    * - S3
      - After ``reg_rst_n`` during a long clear, the old operation's done acknowledged the next request, whose write was
        lost.
@@ -116,7 +121,7 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - None needed: a sum with a step of -65536 is at most -32769, so it saturates to -32768 either way. The rounding
        enters the 18-bit sum as a carry and the saturation logic stands.
-     - ``features`` (steps that round across the 17-bit edge)
+     - ``features`` in the ECO revision's bench (steps that round across the 17-bit edge)
    * - E2
      - ``truncate`` and the rounding bit lengthen the drift update, which closes in one cycle in L2.
      - medium
@@ -126,7 +131,7 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - A ``CONTROL`` write while records are in flight reaches the lanes a few cycles after its acknowledge.
      - low
      - The interface lets records within the crossing round or truncate.
-     - ``races`` (writes of ``truncate`` against records in flight)
+     - ``races`` in the ECO revision's bench (writes of ``truncate`` against records in flight)
    * - E4
      - The new flop must join a scan chain without ending one on a synchronizer or reordering the base's chains.
      - medium
@@ -136,16 +141,18 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - Release 1.2 needs a testbench of its own rule: one bench cannot pass both a 1.1 revision, whose set alarm of a
        kind with set level 0 stays set, and a 1.2 revision, which clears it on the kind's next sample.
      - medium
-     - eco/alarm_bench.patch gives the model the new rule and adds the directed run ``alarm_off``, applied after
-       eco/bench.patch for ``mfta_eco_alarm``. The 1.1 revisions keep their bench and signatures.
-     - ``alarm_off`` on both changed revisions, and failing on the 1.1 RTL where the rule differs
+     - The base bench gives the model the new rule and has the directed run ``alarm_off``. eco/bench.patch adds
+       nothing of it, so both revisions run it. The release 1.1 revisions are no longer built.
+     - ``alarm_off`` in both revisions, which with the bench of commit ``acc6900`` fails on release 1.1's RTL in
+       every step where the rules differ
    * - A2
      - The layout and the netlist that sign-off compares it with are edited from plans of the same net finder, so a
        tap of the wrong net repeated in both would pass the equivalence between them.
      - medium
      - The edited synthesized netlist and the layout's netlist are each proved against the RTL with the change.
-     - ``make REVISION=alarm equiv-patched equiv-layout`` (and ``eco_alarm``), sign-off's rtl check, the testbench
-       on the final netlist, run r036
+     - run r036 (``make REVISION=alarm equiv-patched equiv-layout`` and the same for ``eco_alarm``, targets of
+       commit ``b449315``). The present layouts synthesize the change from the RTL, and ``make equiv-layout`` in
+       both revisions, sign-off's rtl check and the testbench on the final netlist compare them with it
    * - A3
      - Software cannot tell a 1.2 part from a 1.1 part: ``ID``, ``CONFIG`` and the rest of the register map are the
        same, so a 1.2 driver on a 1.1 part leaves an alarm set until the core reset.
@@ -158,27 +165,30 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
        the buffers that drive the new clear back from a cluster.
      - low
      - Counts corrected (16, 18 and 15 spares a lane). The clusters hold enough of every kind, so timing decides.
-     - ``make REVISION=alarm alarm-reach``
+     - run r035 (``make REVISION=alarm alarm-reach``, a target of commit ``b449315``). The present layouts
+       synthesize the change with the rest of the logic, so the case does not arise in them
    * - A5
      - The plan gave lane 2's tapped spans as 0.83 to 0.96 mm, where the wander clear net spans 0.785 mm.
      - low
      - Table corrected.
-     - ``make REVISION=alarm alarm-reach``
+     - run r035, as A4
    * - A6
      - ``mfta_eco_alarm`` starts from +0.007 ns with fill at lane 2's drift update, and the ECO fix stage repairs on
        the extraction without fill.
      - low
      - The new cells stand in the bin stage, away from the loop, and only the nets of the change are routed again.
        The drift update with fill came out at +0.137 ns, above 1.1's +0.007 ns.
-     - ``make REVISION=eco_alarm fill-timing``, run r036
+     - run r036 (``make REVISION=eco_alarm fill-timing``, a target of commit ``b449315``). On the present layouts
+       the drift update with fill is read by ``make REVISION=eco fill-timing``
    * - A7
      - Timing with fill judges slack alone: the worst net's 247 fF with the fill's 12.4% and the 1.12 scale reaches
        about 311 fF, over the 300 fF limit of a register output.
      - low
-     - ``make fill-timing`` now holds every corner's worst load and slew with fill to the Liberty limits. It found
-       two intake queue flops at 314 and 310 fF on both 1.1 layouts, which the 1.2 revisions give the next drive
-       strength. Release 1.1 keeps them, met without fill.
-     - ``make REVISION=alarm fill-timing`` (and ``eco_alarm``), run r036
+     - ``make fill-timing`` holds every corner's worst load and slew with fill to the Liberty limits. In run r036 it
+       found two intake queue flops at 314 and 310 fF on both 1.1 layouts, which the 1.2 revisions gave the next
+       drive strength.
+     - ``make fill-timing`` and ``make REVISION=eco fill-timing`` on the present layouts, and run r036 on those of
+       release 1.2
    * - A8
      - The plan's event rate used four-lane figures. With three lanes a busy lane makes up to 44.6 M/s of events,
        above a third of the 130 M/s output.

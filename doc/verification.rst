@@ -13,19 +13,26 @@ Runs
 =================== ====================================================================================
 Run                 What it covers
 =================== ====================================================================================
-``workload``        sustained traffic; prints ``FIGURE mrecords_per_s`` and ``FIGURE lane_mrecords_per_s``
-``features``        rates at the present epoch, 1 ppm and 50 ppm flows, first, coast and video records,
-                    long-gap steps, reordered packets, restarts, bins, thresholds, freeze, clears, class
-                    writes, re-enable with old state, counters
-``product``         random odd rates on every class of every lane, arrival times that put each product
-                    column's error into another latency bin
+``workload``        sustained traffic on every flow of every lane, then one lane saturated; prints
+                    ``FIGURE mrecords_per_s`` and ``FIGURE lane_mrecords_per_s`` and fails below 119
+                    and 65
+``features``        register map and class table bits, rates at the present epoch, 1 ppm and 50 ppm
+                    flows, first, coast and video records, long-gap steps, reordered packets, restarts,
+                    bins, thresholds, freeze, clears, re-enable with old state, counters, and at its end
+                    the directed part ``long_silence`` (below)
+``product``         random odd rates on every class of every lane, arrival times spread over all 64 bits
+                    that put each product column's error into another latency bin (each record restarts
+                    its flow)
 ``random`` (2)      mixed traffic over all lanes with host operations and records for missing lanes,
                     seeds 1 and 2
 ``sameflow``        one flow every two cycles, adjacent bins of one word in consecutive frames, a
                     neighbour read after a record, an initialisation followed at once by a record
-``races``           host reads, clears and reconfiguration against records, every order the interface
-                    allows, and rate writes and reads of lane 1 against that lane's own records
-``events``          event back pressure and queue overflow, with drops matched against the model
+``races``           host reads, clears, initialisations and class writes against records, every order
+                    the interface allows, rate writes and reads of lane 1 against that lane's own
+                    records, whole-lane clears, freeze, and the counters under traffic
+``events``          every flow of every lane stepped at the eight-port rate with ``evt_ready`` high, held
+                    low and random: back pressure, queue overflow with drops matched against the model,
+                    alarm states against events
 ``core_reset``      ``rst_n`` in mid-traffic and in each cycle of a read, an access in the first cycle
                     after it, every register of every flow read back after it, and ``rst_n`` in each
                     cycle of one record's histogram read-modify-write in every lane, followed by
@@ -33,22 +40,94 @@ Run                 What it covers
 ``reg_reset``       ``reg_rst_n`` in mid-traffic, during a whole-engine clear and in each cycle of an
                     access, with a slow host
 ``reset_min``       both resets at their minimum lengths, alone and together, from a random state
-``long_silence``    silences from 2^17 - 1 units up to the ends of the arrival range and late packets at
-                    both edges of the late window, each followed by tracked records, with phase and
-                    drift read after every record; runs at the end of ``features``, since the sign-off
-                    command takes at most twelve runs
+``alarm_off``       alarms of a kind whose class has set level 0, in every lane and for each kind,
+                    with set and clear levels 1 to 15 around them (below)
 =================== ====================================================================================
 
 The sign-off command runs the bench on the RTL, on the synthesized and on the final netlist, measures line and
-branch coverage (99.6% and 99.1% in the function run of commit ``1f516ee``) and draws mutants.
+branch coverage and draws mutants. The release run r038 measured 99.6% of lines and 99.1% of branches in each of
+its four revisions, on release 1.1's sources and their release 1.2 copies. The sign-off run of the new layouts will
+give the figures of the present sources.
+
+Long silences
+~~~~~~~~~~~~~
+
+``long_silence`` runs at the end of ``features``, because the sign-off command takes at most twelve runs, and can
+run alone with ``+test=long_silence``. It drives one flow a lane in a 90 kHz class with ``kp`` 3 and ``kd`` 9 and
+takes each row of the issue table (Media flow timing analyzer specification, Issue of a record) at its edges:
+
+- a silence of 2^17 - 1 units, which is tracked through long-gap steps, and silences of 2^17, 2^17 + 100,
+  2^31 - 1, 2^31, 3 x 2^30, 2^32 + 5 and 2^32 + 2^20 units, which restart the flow. Two of them begin with a coast
+  record, which must change nothing;
+- a packet 2^17 units late, which is a record with gap 0, and packets 2^17 + 1 and 2^32 + 50 units late, which
+  restart the flow, each followed by the next record in order;
+- the ends of the arrival range: a record 2000 units below 2^64 ns, then one 100 units after 0, then one back at the
+  present epoch.
+
+Each case starts from a flow initialised again, with a first record and four tracked records, and ends with eight or
+nine tracked records. After every record the bench reads ``PHASE_HI``, ``PHASE_LO`` and ``FLOW_STATUS`` of the flow in
+every lane and checks them against the model, and checks the phase, the ``first`` bit and the alarm bits (clear,
+since the class has every kind off) against the row that the record must take, computed from the state read before
+it. The drift is checked against that row for a first record, and against the model alone for a tracked record,
+because the ECO revision rounds it. Every flow's bins are read at the end. On the issue stage of commit
+``51fcaec``, which kept the last arrival in 32 bits, the run fails in the silences of 2^31, 3 x 2^30 and 2^32 + 5
+units, the packets 2^17 + 1 and 2^32 + 50 units late and the ends of the range.
+
+Alarms of a kind that is off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``alarm_off`` tests the clear of a kind that is off (Media flow timing analyzer interface, Kind off (release 1.2)). It
+keeps each flow at one arrival time in classes with ``kp`` 0 and ``kd`` 31, so the latency of each record sets the
+level of each kind's sample. The class of each kind turns the other two kinds off while the kind under test is on,
+and on at set level 8, which their samples never reach, while it is off, so each kind is seen to follow its own set
+level. A step sends a record to one flow of each kind in each of the three lanes. It then checks every flow's
+``FLOW_STATUS`` and events against the model and against the rule computed in the bench: the alarm bits, the number of
+events, their ``changed``, alarm and ``lost`` bits, and ``EVT_DROP_COUNT``. A sample that should tell the rule apart
+from release 1.1's but gives the same bit under both fails the run as a bench error, and so does an event whose bin
+is not at the planned level. The steps, in every lane and for each kind:
+
+- set levels 1 to 15: set at 7 with set level 6, kept at 4 over clear 3, cleared at 2, kept at 1 with set level 1 and
+  clear 0, kept at 8 with set level 8 and clear 2, set at 4 and cleared at 4 with set level 2 and clear 9;
+- stopped flows (``enable`` clear): samples change nothing;
+- set level 0, clear 0: a record without a sample keeps the alarm and sends no event, and a sample at 5 clears it
+  with one event;
+- a re-enabled flow: the first record clears latency and keeps wander and drift, and a sample at 6 then clears them;
+- set level 0, clear 15: a record without a sample keeps the alarm, and a sample at 15 clears it;
+- a full queue: the clear is dropped, the alarm stays set and ``EVT_DROP_COUNT`` counts three events a lane. A sample
+  at 3 then clears, and the lane's first event carries ``lost``;
+- set level 6 again: the flows cleared above set at 7, and the stopped flows keep their alarms;
+- core reset: the stopped flows read 0x80000.
+
+A record without a sample of a kind is a coast record for wander and drift, which has a latency sample alone. For
+latency, which every tracked record samples, it is a record without ``ts_first`` 100 ms after the flow's last, which
+waits for a first record and has no sample at all. ``+case=NAME`` (``clear_level_0``, ``reenabled``,
+``clear_level_15`` or ``full_queue``) runs one of the set-level-0 cases after the common steps. The model counts the
+samples that clear an alarm only because the set level is 0, and every run prints that count before its verdict.
+
+With the bench of commit ``acc6900``, the run fails on release 1.1's RTL of both revisions in every step in which a
+sample of a kind that is off must clear, and in the step that sets those flows again, and passes every other step,
+also with each case run alone. Sixteen changes of the new clear term in the bin stage, forced by hand on the release
+1.2 copy of the base, were each caught by ``alarm_off`` and by at least three other runs with failed checks, not by a
+changed signature alone. Two of them shaped the run: a kind taken as off whenever any kind of its class is off is
+caught only because the other kinds are off while the kind under test is on, and a clear without the old alarm bit
+only by the step with set level 2 and clear level 9. The sign-off results of release 1.2's revisions are in runs
+r036 and r038, and their signatures in eco/alarm_signatures.txt and eco/eco_alarm_signatures.txt, which are used at
+commit ``b449315``.
 
 Mutants
 -------
 
-With the default draw every mutant is caught but three control mutants, which the bars allow. The runs named
-below reach each of them, as prints in a scratch copy of the RTL with the mutation in the named instance showed,
-and with the mutation made by hand every run passed in Verilator and in the four-state simulator. For each of them
-we have a proof that no port shows it, on z3 (the checks below).
+In the release run r038 the default draw caught 29 of 30 mutants over all modules and 17 of 20 control mutants in
+the base. The control survivors are 105, 106 and 107, which the bars allow, and mutant 16 is listed under Known gaps.
+The sign-off run of the new layouts will give the draw of the present sources. The runs named below reach each control
+survivor, as prints in a scratch copy of the RTL with the mutation in the named instance showed, and with the mutation
+made by hand every run passed in Verilator and in the four-state simulator. For each of them we have a proof that no
+port shows it, on z3 (the checks below).
+
+All of this was done on release 1.1's RTL: the reach counts and the runs with the mutation made by hand with the bench
+of commit ``63a5b95``, and the proofs below in the run that commit ``678d69e`` records. The lane and engine checks
+read mfta_issue.sv and mfta_bin.sv, which have changed since (the 55-bit last arrival and the clear of a kind that is
+off), and no result of ``make mutant-proofs`` on the present sources is recorded here yet.
 
 =============================== ========================= ====================================================
 Survivor                        Run that reaches it       Why no port shows it
@@ -167,19 +246,20 @@ changes at every step, because steps without an edge would repeat states without
 SRAM word and the watched word. The SystemVerilog front end drops the ``anyseq`` and ``anyconst`` attributes, so in
 the earlier form of these checks each form read its own SRAM word and the watched word changed at every step.
 
-
-A second draw (``--seed 2``) catches 25 of 30 over all modules, under the bar of 26. Its five survivors are of the
-same kind: the intake's valid flag without reset (``rec_ready`` is already low), the lane clock gate's test pin
-stuck high (the clock runs on, costing power only), the SRAM read enable stuck high (write-through data that no
-cycle captures), the stage gap register without reset (shifted out during reset) and a clock-enable term of the
-issue decision stuck high (no edge registers it while the clock is off).
+A second draw (``--seed 2``), made on the sources of commit ``1f516ee``, caught 25 of 30 over all modules, under the
+bar of 26. Its five survivors are of the same kind: the intake's valid flag without reset (``rec_ready`` is already
+low), the lane clock gate's test pin stuck high (the clock runs on, costing power only), the SRAM read enable stuck
+high (write-through data that no cycle captures), the stage gap register without reset (shifted out during reset)
+and a clock-enable term of the issue decision stuck high (no edge registers it while the clock is off).
 
 ECO revision
 ------------
 
 The ECO revision is checked by the same testbench with eco/bench.patch applied to the ECO copy. The patch gives the
 reference model the ``truncate`` bit of ``CONTROL`` (reset 0, rounding half up when clear) and reads the expected port
-signatures from eco/signatures.txt. The run list is the base's, and the checks are added to existing runs:
+signatures from eco/signatures.txt. It carries nothing of the alarm rule, which the base bench holds. The run list is
+the base's, ``alarm_off`` and the ``long_silence`` part of ``features`` included, and the checks are added to existing
+runs:
 
 - ``features`` writes and reads back both ``CONTROL`` bits, then sends 22 directed drift cases three times (all
   rounding, all truncating, and ``truncate`` switched at every case) across every lane. A record is searched for
@@ -193,163 +273,12 @@ signatures from eco/signatures.txt. The run list is the base's, and the checks a
   ``reset_min`` reads it back unchanged after ``reg_rst_n`` alone.
 
 On the ECO RTL every run passed, with 99.6% of lines and 99.1% of branches covered, and the default mutant draw
-caught 30 of 30 and 17 of 20 control mutants (whole sign-off runs r015 and r019). The three survivors are those of the base
-listed above. No drawn mutant fell in the rounding logic, so eleven were forced by
-hand. Ten were caught (``features`` or ``core_reset``). The eleventh masks the rounding bit with the 17-bit fit of the
-step, which changes nothing, because a step that does not fit saturates whatever is added. The ECO testbench on the
-base RTL fails in ``features``, for example a step of 3.5 from a drift of 100 reads 103 where rounding gives 104.
-
-Release 1.2 revisions
----------------------
-
-Release 1.2 adds the clear of a kind that is off (Media flow timing analyzer interface, Kind off (release 1.2)) to
-both revisions, as ``mfta_alarm`` on the base and ``mfta_eco_alarm`` on the ECO revision. Both are checked by the same
-testbench, with these patches applied to the copy after the RTL patches:
-
-- eco/alarm_bench.patch gives the reference model the new rule and adds the directed run ``alarm_off``, which the
-  copy's run list adds as the twelfth run. The model also counts the samples that clear an alarm only because the
-  set level is 0, and every run prints that count before its verdict. The patch applies to the base bench and, with
-  line offsets only, on top of eco/bench.patch.
-- eco/alarm_signature_file.patch (base) and eco/eco_alarm_signature_file.patch (ECO revision) point the bench and
-  tb/update_signatures.sh at eco/alarm_signatures.txt or eco/eco_alarm_signatures.txt. There are two of them because
-  eco/bench.patch already rewrites the lines that name the file, so no single patch applies to both benches.
-
-Directed run
-~~~~~~~~~~~~
-
-``alarm_off`` keeps each flow at one arrival time in classes with ``kp`` 0 and ``kd`` 31, so the latency of each
-record sets the level of each kind's sample. The class of each kind shifts the other two kinds' samples to level 0.
-It turns those two kinds off while the kind under test is on, and on (set level 8) while it is off, so each kind is
-seen to follow its own set level. A step sends a record to one flow of each kind in each of the three lanes. It then
-checks every flow's ``FLOW_STATUS`` and events against the model and against the rule computed in the bench: the alarm
-bits, the number of events, their ``changed``, alarm and ``lost`` bits, and ``EVT_DROP_COUNT``. A sample that should
-tell the rules of releases 1.1 and 1.2 apart but gives the same bit under both fails the run as a bench error. So does
-an event whose bin is not at the planned level. Each step prints its outcome. ``+case=NAME`` (``clear_level_0``,
-``reenabled``, ``clear_level_15`` or ``full_queue``) runs one of the cases with set level 0 after the common steps.
-
-A record without a sample of a kind is a coast record for wander and drift, which has a latency sample alone. For
-latency, which every tracked record samples, it is a record without ``ts_first`` 100 ms after the flow's last. Such a
-record waits for a first record and has no sample at all.
-
-=========================================================== ==================== ====================
-Step, in every lane and for each kind                       Release 1.1 RTL      Release 1.1 ECO RTL
-=========================================================== ==================== ====================
-set levels 1 to 15: set at 7 with set level 6, kept at 4    pass                 pass
-over clear 3, cleared at 2, kept at 1 with set level 1 and
-clear 0, kept at 8 with set level 8 and clear 2, set at 4
-and cleared at 4 with set level 2 and clear 9
-stopped flow (``enable`` clear): samples change nothing     pass                 pass
-set level 0, clear 0: a record without a sample keeps the   pass                 pass
-alarm and sends no event
-set level 0, clear 0: a sample at 5 clears with one event   fail (36 errors)     fail (36 errors)
-re-enabled flow: the first record clears latency and keeps  fail (12 and 33)     fail (12 and 33)
-wander and drift, a sample at 6 then clears them
-set level 0, clear 15: a record without a sample keeps      pass                 pass
-set level 0, clear 15: a sample at 15 clears                fail (36)            fail (36)
-full queue: the clear is dropped, the alarm stays set and   fail (57)            fail (57)
-``EVT_DROP_COUNT`` counts three events a lane
-after the drop: a sample at 3 clears, the lane's first      fail (36)            fail (36)
-event carries ``lost``
-set level 6 again: the flows cleared above set at 7         fail (36)            fail (36)
-core reset: the stopped flows read 0x80000                  pass                 pass
-=========================================================== ==================== ====================
-
-The figures are from the whole run on each RTL. The release 1.2 RTL passes every step. On release 1.1 the last
-failing step fails only because the clears before it did not happen. We also ran the four cases one at a time with
-``+case``, since after a missing event the scoreboard's matching carries the error into the lane's later events. Each
-case then failed on its own steps, and every step with set levels 1 to 15 passed. On release 1.1 a missing clear
-event looks to the scoreboard like a dropped event, so the model keeps the alarm and agrees with ``FLOW_STATUS``.
-From the model's side only the check that a dropped event met a full queue fails, together with ``EVT_DROP_COUNT``
-in the full-queue case. The rule checks fail at every alarm bit and event. These runs used the bench of each copy
-and the RTL of rtl/ or of the ECO copy without eco/alarm_rtl.patch, built in Verilator as tb/update_signatures.sh
-builds it.
-
-Signatures
-~~~~~~~~~~
-
-eco/alarm_signatures.txt and eco/eco_alarm_signatures.txt are made by the patched tb/update_signatures.sh of each
-copy (``make REVISION=alarm eco-sources``, then ``sh build/mfta_alarm/src/tb/update_signatures.sh`` from the
-project's root, and the same for ``eco_alarm``). Clears are the samples that the model counted as clearing only
-because the set level is 0.
-
-============== ============ ============ ====== ============ ============ ======
-Run            base 1.1     mfta_alarm   clears ECO 1.1      eco_alarm    clears
-============== ============ ============ ====== ============ ============ ======
-workload       f6e7c96b     same         0      f7b4df2a     same         0
-features       b965fc0a     same         0      c0cac87b     same         0
-random 1       0fcb730a     same         0      76f2d43a     same         0
-sameflow       337eedd9     same         0      8e1d2edd     same         0
-races          a19f5fb5     same         0      5c619a68     same         0
-events         ad45a2b5     same         0      5603198f     same         0
-core_reset     652c45fb     151ad9d8     1      ab21ac37     2aa8934b     1
-reg_reset      aa55190e     97502e63     1      b3281a47     8e2d2d2a     1
-reset_min      6523eec6     eb675140     1      7c58da30     d66a63c4     1
-product        38a5e0f0     same         0      1bf23147     same         0
-random 2       8c2e1dc2     de4c6530     9      cd0e010f     f03c6f2d     10
-alarm_off                   77903240     45                   77903240     45
-============== ============ ============ ====== ============ ============ ======
-
-Every run whose signature changed has such clears, and every run without one kept its release 1.1 signature on both
-revisions. A print added to a scratch copy of the model showed where the 12 clears of the base copy come from. In 9
-of them a ``FLOW_CONFIG`` write moved a flow with a set alarm into a class whose set level for that kind is 0: class
-1 of the random set-up, whose drift kind is off, a random class, or the class that ``core_reset`` writes with
-``THRESH`` 0 before its engine sweep. In the other 3 a random ``THRESH`` write turned the latency kind off in the
-flow's own class. The release 1.2 bench on either release 1.1 RTL fails in exactly these four runs and in
-``alarm_off``, and passes the other seven. ``alarm_off`` has the same signature on both revisions, because its drift
-steps shift out no bit that rounding adds and ``truncate`` stays clear.
-
-With the copies made, ``signoff run signoff/mfta_alarm.toml --only design,bench -j 4`` and the same for
-``signoff/mfta_eco_alarm.toml`` passed design and all twelve runs in Verilator, in 19.7 s and 20.0 s of
-simulation.
-
-Mutants
-~~~~~~~
-
-The default draw on ``mfta_alarm`` (``signoff run signoff/mfta_alarm.toml --only mutants -j 4``) caught 29 of 30 and
-17 of 20 control mutants. The control survivors are 105, 106 and 107 of the base. The other survivor is 16 (lane 0's
-``host_op`` register without reset), which the base's draw proved equivalent and which stayed undecided in this
-run. No drawn mutant fell in the changed line of the bin stage, so we forced these by hand on a copy of the
-patched RTL and ran the whole run list of the copy in Verilator on each:
-
-======================================== ========================================= ================================
-Change in the bin stage                  First failing step of ``alarm_off``       Other runs that fail
-======================================== ========================================= ================================
-``kind_off`` stuck at 0                  set level 0, clear 0: sample at 5 clears  core_reset, reg_reset,
-                                                                                   reset_min, random 2
-``kind_off`` stuck at 1                  set level 6, clear 3: sample at 4 keeps   all eleven
-``|`` turned into ``&``                  set level 6, clear 3: sample at 2 clears  all eleven
-``== 0`` turned into ``!= 0``            set level 6, clear 3: sample at 4 keeps   all eleven
-the next kind's set level                set level 6, clear 3: sample at 4 keeps   all but product
-the set level of the kind after that     set level 6, clear 3: sample at 4 keeps   all but product
-``kind_off`` clears without a sample     set level 6: sample at 7 sets             all but product
-the clear level in place of the set      set level 1, clear 0: sample at 1 keeps   features, random 1, reg_reset,
-level                                                                              random 2
-set level bits 2:0 only                  set level 8, clear 2: sample at 8 keeps   random 1, races, core_reset,
-                                                                                   reset_min
-set level bits 3:1 only                  set level 1, clear 0: sample at 1 keeps   random 1, core_reset,
-                                                                                   reg_reset, random 2
-clear without the old alarm bit          set level 2, clear 9: sample at 4 sets    random 1, core_reset,
-                                                                                   reg_reset, reset_min,
-                                                                                   product, random 2
-clear without the sample at all          set level 6: sample at 7 sets             all eleven
-the host operation's class               set level 6, clear 3: sample at 4 keeps   all but product
-off when any kind of the class is off    set level 6, clear 3: sample at 4 keeps   all but product
-off only when all three kinds are off    set level 0, clear 0: sample at 5 clears  reg_reset, reset_min,
-                                                                                   random 2
-an off kind's sample sets its alarm      first records                             all eleven
-======================================== ========================================= ================================
-
-Every one of the 16 was caught by ``alarm_off`` and by at least three other runs, each with failed checks and not
-with a changed signature alone. Two of them shaped the run. In an earlier form the other kinds kept set level 8
-throughout and every clear level lay below its set level. That form passed both the kind off whenever any kind of
-its class is off and the clear without the old alarm bit, which then suppresses a set below the clear level. The run
-therefore turns the other kinds off while the kind under test is on, and has a step with set level 2 and clear
-level 9.
-
-The whole sign-off runs of both revisions (run r036) passed the bench on the RTL and both netlists from three random
-starts and all ones, with 99.6% of lines and 99.1% of branches covered, and caught 29 of 30 and 17 of 20 control
-mutants with the default draw. Survivor 16 was proved equivalent there, and the control survivors are 105, 106 and
-107 of the base.
+caught 30 of 30 and 17 of 20 control mutants (whole sign-off runs r015 and r019). The three control survivors are
+those of the base listed above. The sign-off run of the new ECO layout will give the figures of the present sources.
+No drawn mutant fell in the rounding logic, so eleven were forced by hand. Ten were caught (``features`` or
+``core_reset``). The eleventh masks the rounding bit with the 17-bit fit of the step, which changes nothing, because a
+step that does not fit saturates whatever is added. The ECO testbench on the base RTL fails in ``features``, for
+example a step of 3.5 from a drift of 100 reads 103 where rounding gives 104.
 
 Known gaps
 ----------
@@ -361,13 +290,13 @@ Known gaps
 - Any intended change of port behaviour needs ``tb/update_signatures.sh`` to be run again.
 - The ECO revision's bench is a patch of the base's, so a change of the base bench must be carried into
   eco/bench.patch, and eco/signatures.txt made again with the patched script.
-- The bench of the release 1.2 revisions is three more patches on the base bench and on eco/bench.patch. A change of
-  either must be carried into them, and both signature files made again with the patched scripts.
 - ``alarm_off`` keeps each flow at one arrival time, with ``evt_ready`` high outside its full-queue case. Clears of
-  a kind that is off under random traffic and back pressure come only by chance, from the random and reset runs (at
-  most 10 a run). No race puts a ``THRESH`` write that turns a kind off against records of a flow whose alarm is set.
+  a kind that is off under random traffic and back pressure come only by chance, from the random and reset runs. No
+  race puts a ``THRESH`` write that turns a kind off against records of a flow whose alarm is set.
 - The model's count of clears of a kind that is off means something only in a passing run. On a wrong RTL a missing
   clear event is taken for a dropped one, the model keeps the alarm and counts the next sample again.
+- ``long_silence`` drives one flow a lane in one class with every kind off, so no alarm is set, with ``evt_ready``
+  high and no host operation between its records other than reads of the flow's own state.
 - No stuck-at fault simulation was run on either revision. Scan is tested by shifting through the chains only.
 - The proofs of survivors 105 and 106 are a k-induction in two runs: a bounded base run of 74 steps from the reset
   and an induction step of depth 24 (above). The base runs take about 3 to 4 hours each on z3.
