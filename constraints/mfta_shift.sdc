@@ -19,7 +19,8 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 # MODE
 # scan_en has no case value here, so that its port budget below times it to the scan enable of every flop
-# and clock gate. Capture paths are timed at the shift period with it.
+# and clock gate. At the flops of reg_clk its paths are crossings, held to the bound of one clk period below,
+# which the budget alone exceeds.
 # scan_mode high holds every SRAM disabled.
 set_case_analysis 1 [get_ports scan_mode]
 # The tester holds both resets released while the chains shift.
