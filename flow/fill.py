@@ -12,11 +12,12 @@ import klayout.db as db
 # GDS layer, kit name, fill-to-metal spacing, tile and gap between tiles (um). Fill is the free area of a
 # layer cut into tiles, each piece taken as rectangles no narrower than the kit's smallest filler. The
 # spacing to the block's own metal is above the kit's minimum to limit the coupling that the fill adds to
-# signal wires, and low enough that Metal2 and Metal3, the most routed, reach the kit's global density.
+# signal wires. Metal2 and Metal3, the most routed, take the kit's minimum spacing and gap, since with 0.6 um
+# they stay under the kit's global density of 35%.
 LAYERS = [
     (8, "Metal1", 0.6, 4.8, 0.6),
-    (10, "Metal2", 0.6, 4.8, 0.6),
-    (30, "Metal3", 0.6, 4.8, 0.6),
+    (10, "Metal2", 0.42, 4.8, 0.42),
+    (30, "Metal3", 0.42, 4.8, 0.42),
     (50, "Metal4", 0.6, 4.8, 0.6),
     (67, "Metal5", 0.6, 4.8, 0.6),
     (126, "TopMetal1", 4.0, 8.0, 3.0),
