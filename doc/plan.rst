@@ -356,8 +356,9 @@ the growth measured on the first layout (r008):
 - bands: the core height less the three rows, their 20 um pin-edge halos and the two 10 um halos
   between rows 1 and 2 (654 um), shared out equally, 471 um a lane.
 
-The final layout of run r010 holds 2.638 mm2 of cells at 62.2%, counted by our own floorplan check, and the layout
-with spare gates 2.640 mm2 at 62.3% (sign-off run r018).
+The outline has been held since. The sources of release 1.3, whose issue stages keep 55-bit last arrivals, fill it to
+66.0% with 2.880 mm2 of cells in the final layout (sign-off run r041), and our own floorplan check holds the final
+layout to 66% within 3 points.
 Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the channels of row 0 and
 of the pair of rows 1 and 2. Macros sit on the manufacturing grid in R0 or MX only.
 

@@ -37,7 +37,7 @@ set halo_pin_edge 20.0                 ;# room for the SRAM's pin fan-out and ho
 set halo_other 10.0                    ;# the SRAM's Metal1 to Metal4 obstruction needs no more
 set sram_channel 80.0                  ;# between the SRAMs of a row, for north-south routes
 set west_corridor 320.0                ;# intake and its routes to lane 2
-set target_utilization 0.62            ;# standard cells and SRAMs over the core, final layout
+set target_utilization 0.66            ;# standard cells and SRAMs over the core, final layout
 set utilization_tolerance 0.03
 set placed_growth 0.18                 ;# cell area that the tree, repair and hold cells add after placement
 set pin_layer_horizontal Metal3
