@@ -291,51 +291,51 @@ The block's GDS carries its own metal fill on Metal1 to Metal5 and TopMetal1 (Me
 specification, Metal fill). The chip's fill must stay out of the block's outline on those layers, and TopMetal2 over
 the block is the chip's to use and fill. There is no fill over the SRAMs and 2 um around them, within 5 um of a pin,
 or in a 2 um band along the block's edge, so the chip's wires can reach the pins at the kit's spacing. Fill is
-floating. Sign-off runs LVS and the kit's rules on the filled GDS (run r041).
+floating. LVS, the kit's main rules and its density rules were run on the filled GDS files of both revisions (run
+r042).
 
 With its fill, the block's global densities are the following, in % of its outline (the fill report of each
-revision in run r040, the ECO's within 0.1 of the base's).
+revision at commit ``61e9dca``, the ECO's within 0.1 of the base's).
 
 =========== ======= ======= ======= ======= ======= ========== ==========
 Layer       Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2
 =========== ======= ======= ======= ======= ======= ========== ==========
-Base        40.5    33.6    33.6    47.6    42.1    35.1       0
+Base        40.5    38.3    37.4    47.6    42.1    35.1       0
 Kit's range 35-60   35-60   35-60   35-60   35-60   25-70      25-70
 =========== ======= ======= ======= ======= ======= ========== ==========
 
-Metal2 and Metal3 stand at 33.6%, below the kit's global minimum of 35%. The fill keeps 0.6 um from the block's own
-metal, above the kit's 0.42 um, to limit the load that it adds to signal wires. Over a chip the chip's own wires and
-fill around the block must make up about 1.4% of the block's area on each of the two layers (0.09 mm2), unless the
-block's fill is made denser. TopMetal2 (TM2.c) is the chip's layer. The block fills no front-end layers, so Activ's
-global density (AFil.g) is the chip's to meet as well. We have not measured Activ and GatPoly on these layouts, and
-the kit's extra rule and density decks have not been run on them outside sign-off.
+The fill keeps 0.6 um from the block's own metal on Metal1, Metal4 and Metal5, above the kit's 0.42 um, to limit the
+load that it adds to signal wires. Metal2 and Metal3, the most routed, take the kit's 0.42 um, which they need to
+reach the global minimum of 35%. TopMetal2 (TM2.c) is the chip's layer. The block fills no front-end layers, so
+Activ's global density (AFil.g, 34.5% against 35%) is the chip's to meet as well, and GatPoly stands at 21.6%
+against its 15% (density deck of run r042).
 
 The SPEFs and models do not include the fill's load. ``make fill-timing`` bounds it. It adds every fill rectangle to
 the final database as a wire of one grounded net, extracts it with the flow's extractor, scales both extractions as
 sign-off scales them and times them in the flow's own timer. A grounded piece takes at least the charge of a floating
-one. The fill adds 12.1% to the nominal capacitance of the nets in both revisions. The table gives the slacks in ns
+one. The fill adds 13.8% to the nominal capacitance of the nets in the base and 13.7% in the ECO revision. The table gives the slacks in ns
 and the worst load at the slow corner.
 
 ====================================== ========== ========== ========== ==========
 Figure                                 Base,      Base,      ECO,       ECO,
                                        unfilled   filled     unfilled   filled
 ====================================== ========== ========== ========== ==========
-func setup, slow                       -0.055     -0.185     +0.046     -0.150
+func setup, slow                       -0.055     -0.205     +0.046     -0.186
 func hold, fast                        +0.051     +0.053     +0.043     +0.058
 SRAM read setup, slow, worst of 9      +0.340     +0.367     +0.340     +0.367
 SRAM read hold, fast, worst of 9       +2.069     +2.098     +2.069     +2.098
-drift update, slow, worst lane         +1.228     +1.127     +0.162     +0.069
-shift setup, slow                      -14.438    -15.837    -14.465    -15.845
-load of ``_129860_``, slow (300 fF)    301.0 fF   363.1 fF   301.0 fF   363.1 fF
+drift update, slow, worst lane         +1.228     +1.111     +0.162     +0.032
+shift setup, slow                      -14.438    -15.907    -14.465    -15.912
+load of ``_129860_``, slow (300 fF)    301.0 fF   367.8 fF   301.0 fF   367.8 fF
 ====================================== ========== ========== ========== ==========
 
 ``make fill-timing`` therefore fails in both revisions. In the flow's timer the base misses setup by 0.055 ns at the
 slow corner even without fill, on lane 2's L1 side (``l2_predicted[63]``), which sets the base model's minimum period
-(Clocks). With the fill's bound 20 endpoints of the base and 8 of the ECO revision miss, by up to 0.185 and
-0.150 ns, in the loops of lanes 0 and 2, at the inputs of one SRAM of lane 2, at one clock gate's enable and in intake
-queue 0. The output of ``_129860_``, an sg13g2_inv_1, carries more than its Liberty limit of 300 fF in both
+(Clocks). With the fill's bound 31 endpoints of the base and 17 of the ECO revision miss, by up to 0.205 and
+0.186 ns: in the loops of lanes 0 and 2, in intake queue flops, in two rate converter sums, at the inputs of one SRAM
+and at one clock gate's enable. The output of ``_129860_``, an sg13g2_inv_1, carries more than its Liberty limit of 300 fF in both
 extractions. Shift setup is the miss of ``scan_en`` at the ``reg_clk`` pins (Scan enable in mode shift), which the
-fill deepens by 1.4 ns. Sign-off times the layouts without fill on its own extraction, where the base keeps positive
+fill deepens by 1.5 ns. Sign-off times the layouts without fill on its own extraction, where the base keeps positive
 setup slack (Clocks), and floating fill loads a net less than the grounded bound. The port paths in the models were
 not timed again with fill.
 
@@ -564,10 +564,10 @@ and results). For integration the open points are:
   items with its figure. The tester must keep to the settling time given there.
 - The base's slow model gives ``clk`` a minimum period of 7.747 ns, over the 7.692 ns period, from a path that the
   flow's timer finds 0.055 ns short and sign-off does not (Clocks).
-- Metal2 and Metal3 are below the kit's global density minimum, and TopMetal2 and Activ are the chip's to fill
-  (Metal fill). The kit's extra rule and density decks have not been run on these layouts outside sign-off.
+- TopMetal2 and Activ are the chip's to fill (Metal fill). The kit's extra rule decks have not been run on these
+  layouts.
 - Sign-off times the block without its fill. With the fill's load bounded, the flow's own timer finds setup misses of
-  up to 0.185 ns in the functional mode and one output over its load limit, in both revisions (Metal fill).
+  up to 0.205 ns in the functional mode and one output over its load limit, in both revisions (Metal fill).
 - The static drop is analysed with ideal supplies at the block's TopMetal1 pins; the chip's grid adds its own share.
 - The timing models cover the functional mode only.
 - The slow and fast SPEFs are the nominal extraction scaled as sign-off scales it, not extractions with minimum and
