@@ -213,24 +213,23 @@ Alarms
 
 For each record each kind has a sample and a bin (``{sign, level[3:0]}``, Media flow timing analyzer specification,
 Histograms). A kind's alarm is set when it is clear, its set level is not 0 and the sample's level is at least the set
-level. It is cleared when it is set and the sample's level is below the clear level, and in release 1.2 also when the
-kind is off (see Kind off below). A record without a sample of a kind leaves that alarm alone. Where any alarm of the flow would change, one event is formed. The changes take effect only if
+level. It is cleared when it is set and the sample's level is below the clear level, and also when the kind is off (see
+Kind off below). A record without a sample of a kind leaves that alarm alone. Where any alarm of the flow would change, one event is formed. The changes take effect only if
 the event enters the lane's queue; when the queue is full the event is dropped, ``EVT_DROP_COUNT`` counts it, the alarm
 bits keep their old values, and the lane's next queued event carries ``lost``.
 
-Kind off (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~
+Kind off
+~~~~~~~~
 
-In the revisions of release 1.2, ``mfta_alarm`` (the base with the change) and ``mfta_eco_alarm`` (the ECO revision
-with the change), a kind whose class has a set level of 0 is off. A sample of that kind clears a set alarm of the flow,
+A kind whose class has a set level of 0 is off. A sample of that kind clears a set alarm of the flow,
 whatever the sample's level and the class's clear level, and forms the event that reports the change under the queue
 rules above: when the queue is full the alarm stays set, ``EVT_DROP_COUNT`` counts the event and the lane's next queued
 event carries ``lost``. A record without a sample of that kind leaves the alarm as it is. A flow that sends no more
 samples of the kind, such as a stopped flow, keeps its alarm bit in ``FLOW_STATUS`` until its next sample of that kind or
 the next core reset. A flow's first record after ``FLOW_CONFIG`` enables it carries a latency sample and no wander or
-drift sample, so it clears a set latency alarm of a kind that is off and leaves the other two. Set levels 1 to 15
-behave as in release 1.1. In release 1.1 a set alarm of a kind whose set level is
-0 clears only on a sample below the clear level, so with a clear level of 0 it stays set until the core reset.
+drift sample, so it clears a set latency alarm of a kind that is off and leaves the other two. Parts of release 1.1
+differ here: a set alarm of a kind whose set level is 0 clears only on a sample below the clear level, so with a
+clear level of 0 it stays set until the core reset.
 
 Where requests meet
 -------------------

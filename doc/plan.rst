@@ -387,7 +387,8 @@ filler. The stage reads the filler rules from the kit's rule decks in place and 
 ========== ================== ======= ======= ==============================================
 Layer      Spacing to metal   Tile    Gap     Kit's filler rules (width, space, to metal)
 ========== ================== ======= ======= ==============================================
-Metal1-5   0.6 um             4.8 um  0.6 um  1.0 to 5.0 um, at least 0.42 um, at least 0.42 um
+Metal1,4,5 0.6 um             4.8 um  0.6 um  1.0 to 5.0 um, at least 0.42 um, at least 0.42 um
+Metal2,3   0.42 um            4.8 um  0.42 um 1.0 to 5.0 um, at least 0.42 um, at least 0.42 um
 TopMetal1  4.0 um             8.0 um  3.0 um  5.0 to 10.0 um, at least 3.0 um, at least 3.0 um
 ========== ================== ======= ======= ==============================================
 
@@ -397,11 +398,10 @@ Fill is kept out of these places:
 - 5 um around the block's pins and a 2 um band along the die's edge, where the chip's wires reach the pins;
 - TopMetal2, which is the chip's.
 
-The spacing to the block's own metal is above the kit's 0.42 um and more than twice the space between neighbouring
-tracks (0.22 to 0.28 um), to limit the coupling that fill adds to a signal wire. It is as small as it can be while
-Metal2 and Metal3, the most routed layers, still reach the kit's global density of 35% (35.9% and 35.8%). No net
-needed a keep-out of its own, since every path keeps positive slack with the fill's load (see Timing with fill
-below).
+On Metal1, Metal4 and Metal5 the spacing to the block's own metal is above the kit's 0.42 um and more than twice the
+space between neighbouring tracks (0.22 to 0.28 um), to limit the coupling that fill adds to a signal wire. Metal2
+and Metal3, the most routed layers, need the kit's minimum spacing and gap to reach its global density of 35%
+(38.3% and 37.4% in the base; 33.6% with 0.6 um, run r042). No net has a keep-out of its own.
 
 Fill on each layer follows from that layer's drawn shapes alone, on a grid that does not move. A later metal-only
 change is made on the routed database, before fill, and the stage runs again: on the layers that the change
@@ -414,83 +414,33 @@ Timing with fill
 Sign-off extracts the routed database, which holds no fill. ``make fill-timing`` extracts the final database again
 with every fill rectangle as a wire of one grounded net, which bounds the load of floating fill from above, and
 times both extractions with the capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the
-fast one). It fails on any negative slack with fill. The fill adds 12.4% to the nominal capacitance of all nets, and
-a third of the nets gain more than the 12% that the slow corner's scaling allows, so the scaling does not cover the
-fill. The figures below are the flow's own timer, in ns, from run r030.
+fast one). It fails on any negative slack or load over the Liberty limit with fill. The fill adds 13.8% to the
+nominal capacitance of all nets, so the slow corner's scaling does not cover it. The figures below are the flow's
+own timer, in ns, from run r042.
 
 =================================== ================= ================= =================
 Worst slack                         Base, unfilled    Base, with fill   ECO, with fill
 =================================== ================= ================= =================
-setup, func, slow                   +0.249            +0.123            +0.007
-hold, func and shift, fast          +0.021            +0.034            +0.058
-SRAM read, setup at slow            +0.265            +0.281            +0.281
-loop L1 side, worst lane, slow      +0.307            +0.191            +0.191
-loop L2 side, worst lane, slow      +0.731            +0.524            +0.007
-drift update, worst lane, slow      +0.895            +0.819            +0.007
+setup, func, slow                   -0.055            -0.205            -0.186
+hold, func and shift, fast          +0.051            +0.053            +0.058
+SRAM read, setup at slow            +0.340            +0.367            +0.367
+loop L1 side, worst lane, slow      -0.055            -0.205            -0.059
+loop L2 side, worst lane, slow      +0.849            +0.732            +0.032
+drift update, worst lane, slow      +1.228            +1.111            +0.032
 =================================== ================= ================= =================
 
-The ECO revision's worst path with fill is lane 2's drift update, whose rounding spent the drift reserve. The
-flow's timer reads that path 0.31 ns lower than sign-off's timing table does without fill (+0.433 ns, run r020).
-
-Timing budget
--------------
-
-- The loop gets two stages of 7.692 ns less 0.23 ns uncertainty, clock-to-output, setup and 5% derate, about 6.3 ns of
-  logic each.
-- SRAM read: 6.8 ns derated leaves about 0.35 ns. The SRAM clock pins are on an early branch of the tree, about
-  0.24 ns ahead of the engine flops at the slow corner and inside the 0.6 ns skew; each SRAM's branch splits one
-  buffer above its pin.
-- SRAM inputs have about 1 ns of hold at the slow corner and need a delay cell each; the early SRAM clock helps there
-  too.
-- Port flops sit within about 100 um of their pins.
-- Clock insertion was estimated at 2.6 to 3.3 ns to the far corners against the 3.0 ns limit. On the final layout of
-  run r009 it is 2.42 ns at the slow corner without derates, with 0.41 ns of skew including the SRAMs' lead.
-
-Repair margins
---------------
-
-The repairs at placement, clock tree and global routing work on estimated wires, with the via resistance of the
-platform's RC settings, a tenth of the kit's. The final extraction and the ECO repair's extraction take the kit's
-via resistance. The flow's final report reads its extraction at nominal capacitance at every corner, while sign-off
-extracts again and scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast one. The ECO repair
-reads the extraction scaled as sign-off scales it. The margins stand in for these differences. The figures below
-come from run r021, on the base layout of run r018 unless the ECO layout of run r025 is named.
-
-- Capacitance, 35%. The repairs aim every net at 65% of its Liberty limit on the global routes, 195 fF for the
-  300 fF of a register output. Detailed routing takes the worst net to 247 fF in the flow's extraction, and the
-  scaling to 272 fF in sign-off's. The margin leaves 28 fF, and the scaling alone takes 25 fF of it.
-- Wire length, 800 um. A driver whose farthest load lies beyond 800 um is buffered, so that a routed detour round an
-  SRAM row cannot double a net's load. Five nets of the final layout still reach further (896 um at most), and
-  seven of the ECO layout (1,200 um at most). The worst slew is 0.274 ns against the 0.595 ns limit of an SRAM
-  address pin, so slew does not bind here and the limit serves the load.
-- Setup, 0.1 ns. It stands for what the estimates and the nominal extraction leave out at the slow corner, which is
-  the scaling and, in the estimates, the via resistance. Read scaled, as the ECO repair reads it, no endpoint is
-  more than 0.033 ns better than in sign-off in either revision, so the margin covers the ECO repair. The flow's
-  final report reads paths of the register core up to 0.35 ns better than sign-off (0.42 ns on the ECO layout)
-  through the unscaled capacitance, and they pass on their own slack (0.81 ns in sign-off on the base, 0.98 and
-  0.62 ns at the two worst of the ECO layout). No endpoint under 0.5 ns of sign-off slack reads better in the
-  flow. How far the estimates at placement and global routing stand from sign-off has not been measured.
-- Hold, 0.05 ns, and 0.1 ns at the SRAM clock pins. It stands for the fast corner's lower capacitance, which makes
-  data arrive earlier. Sign-off's worst hold is 0.057 ns (0.063 ns on the ECO layout). The flow reads the worst hold
-  36 to 50 ps lower (5 ps on the ECO layout), mostly because the kit's cell Liberty gives pin capacitance as ranges
-  that the timer reads at their pessimistic end. Single endpoints read up to 0.075 ns better than in sign-off at
-  the fast corner, at an SRAM enable with 0.47 ns of slack. There, of the endpoints under 0.2 ns of sign-off slack,
-  none reads more than 18 ps better at an SRAM pin or 6 ps better elsewhere.
-
-The flow is optimistic against sign-off only at the slow corner and only through the unscaled capacitance, in
-capacitance (25 fF), slew (26 ps), the worst setup of shift mode (0.145 ns, with 5.36 ns of slack) and single setup
-endpoints with more than 0.5 ns of sign-off slack. Worst setup in functional mode, worst hold and the drift update
-read lower than in sign-off in both revisions. None of the margins can be dropped on these figures. The next work
-is a final report that reads the scaled extraction at each corner, and a comparison of the global routing stage's
-estimates with sign-off endpoint by endpoint, which decides whether the setup and hold margins can be lowered in a
-base rebuild.
+The check fails on the layouts of release 1.3. The flow's extraction, scaled, reads lane 2's L1 side 0.3 ns lower than
+sign-off's own extraction, which passes the base at +0.252 ns without fill (run r041), and with the fill's bound
+31 endpoints of the base and 17 of the ECO revision miss. The output of one inverter carries 367.8 fF against 300 fF.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ee0711d``, the last change to rtl/. Later RTL changes need a reason from a report, a review
-or a failing test. The outline follows from the final layout's cell area as derived under Floorplan: a die of
-3120.48 x 2090.34 um, 6,522,864 um2.
+The RTL was frozen at commit ``ee0711d``. Later RTL changes need a reason from a report, a review or a failing test.
+Two have been made since, each into both revisions: the off-kind alarm clear (Media flow timing analyzer interface,
+Kind off) and the 55-bit last arrival of the issue stage (Issue of a record above). The outline follows from the
+final layout's cell area at the freeze, as derived under Floorplan, and is held: a die of 3120.48 x 2090.34 um,
+6,522,864 um2.
 
 ECO revision
 ------------
@@ -540,72 +490,16 @@ the read data holder. Until run r019 the patch replaced the changed registers' w
 removed 2,851 base cells and routed 11,111 nets again for a one-bit rounding term.
 
 The macros, the clock tree and the base's scan order stay as they were. The requirement of at most 2% of the base's
-cells changed (2,632 of the 131,624 placed cells of the layout with spare gates, fill aside) stands as a goal of the
+cells changed (2,849 of the 142,497 placed cells of the base, fill aside) stands as a goal of the
 ECO's sign-off configuration, which counts moved, resized and removed base cells. Our own check holds the macro
 placements and the scan order to the base.
 
-Release 1.2: off-kind alarm clear
+Alarm clear of a kind that is off
 ---------------------------------
 
-Release 1.2 changes one rule in both revisions: a kind whose class has a set level of 0 is off, and a sample of
-that kind clears a set alarm whatever the clear level (Media flow timing analyzer interface, Kind off). In each
-lane and kind the clear becomes ``samples & old & (below clear level | set level 0)``. eco/alarm_rtl.patch changes
-that one line of the bin stage, and make applies it to copies of the base's and of the ECO revision's sources
-(``make REVISION=alarm`` and ``make REVISION=eco_alarm``, levels ``mfta_alarm`` and ``mfta_eco_alarm``), so that
-both 1.1 revisions still rebuild from the same commit.
-
-Nets and reach
-~~~~~~~~~~~~~~
-
-flow/alarm_nets.py finds the nets that the change needs by their values in simulation of the start's netlist. In
-every lane and kind of both revisions' final netlists the clear term (``samples & old & below``) is one net, the
-output of a NOR3 (a NOR4 in lane 0 drift) with two loads, and the old alarm bit is the inverted output of the
-32-way select (AOI21 or AOI22). The zero test of the set level is a NOR4 output in lanes 0 and 1, an OR4 output
-in lane 2, and in lane 1 latency only the four selected set-level bits (NAND2 outputs) exist. The comparison with
-the clear level is not a net of its own, so the change goes in after the clear term: a NOR2 of the inverted zero
-test and the inverted old bit, an AND2 with the sample flag, and an OR2 with the old clear term that takes over its
-two loads. That is 3 gates a kind, 3 more for the zero test of lane 1 latency (two NOR2 and a NAND2), and an
-inverter for each tapped net of the wrong polarity.
-
-The spare clusters hold enough gates of these kinds, but they stand beside each lane's loop and the alarm logic
-in the bin stage. ``make REVISION=alarm alarm-reach`` (and ``eco_alarm``) makes the edit on the spares in a session
-of its own, on the 1.1 routed database, and times it at the slow corner on placement estimates with the wire
-capacitance scaled by 1.259 (sign-off's 1.12 and the fill's 12.4%, run r030). The change needs the old clear net
-to reach the cluster and the new one to come back, 0.65 to 1.18 mm each way, and every old clear net is driven
-by a NOR3 or NOR4 of the smallest size. On the spares each new clear term also needs a BUF2 to drive it back, so the
-lanes use 16, 18 and 15 of their 54 spares (lane 0: 4 INV, 3 NOR2, 3 AND2, 3 OR2, 3 BUF2; lane 1: 3 INV, 5 NOR2,
-1 NAND2, 3 AND2, 3 OR2, 3 BUF2; lane 2: 3 INV, 3 NOR2, 3 AND2, 3 OR2, 3 BUF2). The clusters hold enough of every
-kind. Timing decides.
-
-=====  ===========================  =======================  ==============================  =================
-Lane   Tapped nets, span            Clear driver's slew      Worst slack through the spares  Slack before
-=====  ===========================  =======================  ==============================  =================
-0      0.86 to 1.63 mm              4.92 to 6.71 ns          -8.289 ns (drift)               +1.000 ns
-1      0.62 to 1.51 mm              2.92 to 3.18 ns          -2.946 ns (wander)              +1.854 ns
-2      0.79 to 0.96 mm              3.44 to 3.75 ns          -3.964 ns (drift)               +2.095 ns
-=====  ===========================  =======================  ==============================  =================
-
-The Liberty limit on slew is 2.507 ns. Both revisions give the same figures, since the bin stages have the same
-places. The edit on the spares breaks timing in every lane, the slew limit on 79 pins and the capacitance limit on
-4 drivers, and no choice of gates avoids it: any metal-only form must carry the old clear term, a NOR3 or NOR4
-output, to the cluster. Masks are ordered for the whole die, so both revisions take the change in the base layers.
-
-Base-layer change
-~~~~~~~~~~~~~~~~~
-
-Each revision's change is a script on its 1.1 routed database, as in the functional ECO:
-
-1. flow/alarm_nets.py writes the plan of tapped nets for the start's final netlist and for its synthesized one.
-2. flow/alarm_eco.tcl removes the filler cells, holds every start cell where it stands and at its size, and adds
-   the new cells of flow/alarm_edit.tcl, each tapping the net of its role whose driver is nearest to the old clear
-   driver. Each new cell is placed at the mean of its connections and legalized beside the bin stage, the new nets
-   are repaired and routed, and the filler cells are put back.
-3. flow/eco_fix.tcl extracts the routed wires and repairs what they miss, as for the ECO revision.
-4. flow/alarm_netlist.tcl makes the same edit on the start's synthesized netlist, which the sign-off's equivalence
-   compares with the layout.
-
-The spare gates stay as they are. The sign-off configurations keep the ports, the clock tree, the pins, their
-order and the outline of the start, with the goal of at most 2% of the start's cells changed. The base layers and
-the placement are left out of the frozen set, so every mask of both revisions changes. The metal fill is kept
-where the change leaves its layer as it was and made again around the new wires. Equivalence, the testbench with
-the directed run of the new rule, timing with fill and the kit's full rules are run on both changed revisions.
+A kind whose class has a set level of 0 is off, and a sample of that kind clears a set alarm whatever the clear level
+(Media flow timing analyzer interface, Kind off). In each lane and kind the clear of the bin stage is
+``samples & old & (below clear level | set level 0)``. Release 1.2 made this change by script on the routed layouts
+of release 1.1, since the spare gates beside the loops could not reach the bin stages in time (runs r035 and r036).
+Those scripts run at commit ``b449315``. Since release 1.3 the rule is in the sources, and every layout is built
+with it.

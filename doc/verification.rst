@@ -75,7 +75,7 @@ units, the packets 2^17 + 1 and 2^32 + 50 units late and the ends of the range.
 Alarms of a kind that is off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``alarm_off`` tests the clear of a kind that is off (Media flow timing analyzer interface, Kind off (release 1.2)). It
+``alarm_off`` tests the clear of a kind that is off (Media flow timing analyzer interface, Kind off). It
 keeps each flow at one arrival time in classes with ``kp`` 0 and ``kd`` 31, so the latency of each record sets the
 level of each kind's sample. The class of each kind turns the other two kinds off while the kind under test is on,
 and on at set level 8, which their samples never reach, while it is off, so each kind is seen to follow its own set
