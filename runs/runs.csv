@@ -41,3 +41,4 @@ r039,2026-12-27,daebe47,full rule deck and density on the filled mfta_eco_alarm 
 r040,2026-12-28,ebfa139,new layouts of base and ECO (flow's final report; global route over adjusted capacity on 1054 edges with free tracks; scan_en in shift misses the crossing bound at 96 reg_clk pins),3,0.138,n/a,0.058,1223,0,4231129
 r041,2026-12-28,7d90132,sign-off of release 1.3 from a fresh clone with --record (SIGNOFF OPEN twice: only scan_en's 96 reg_clk pins in mode shift; own checks passed),3,0.252,n/a,0.063,0,0,4231129
 r042,2026-12-28,61e9dca,denser Metal2 and Metal3 fill; LVS and the kit's main and density rules on both filled GDS (clean but AFil.g and TM2.c; extra rules not run); hand-off collected,3,n/a,n/a,n/a,n/a,0,n/a
+r043,2026-12-28,61e9dca,extra rule decks on the base's filled GDS (stopped at the session's end; extra0 without a verdict; all other decks clean but AFil.g and TM2.c),3,n/a,n/a,n/a,n/a,0,n/a
