@@ -1,5 +1,5 @@
 r043: the kit's extra rules on the base's filled GDS (stopped)
-=============================================================
+==============================================================
 
 ``signoff run signoff/mfta_rules.toml --only drc -j 8`` on the base's filled GDS of commit ``61e9dca`` (the files of
 runs/r042_handoff.sha256), from 06:45 UTC on 2026-12-28, beside the formal checks of ``make mutant-proofs`` and no
