@@ -67,7 +67,7 @@ $(NETLIST): $(SUMS)/synth
 synth: $(NETLIST)
 
 # LAYOUT
-FLOW := flow/settings.tcl flow/reports.tcl $(SDC_FUNC) tools/tools.mk $(LAYOUT_HOOKS)
+FLOW := flow/settings.tcl flow/reports.tcl flow/routed_timing.tcl $(SDC_FUNC) tools/tools.mk $(LAYOUT_HOOKS)
 
 $(SUMS)/floorplan: flow/floorplan.tcl $(FLOW) $(NETLIST) FORCE
 	$(call content_sum)
@@ -181,17 +181,45 @@ $(ECO_NETLIST): $(SUMS)/eco_netlist
 flow: $(ECO_NETLIST)
 endif
 
+# FILL OF THE ROUTED LAYOUT
+# The repair on the routes times the metal fill that the layout will get: the GDS and fill stages below, run on
+# the routed layout ahead of that repair, give the rectangles that it extracts as a grounded net.
+ifeq ($(REVISION),base)
+ROUTED_DB := $(BUILD_DIR)/detailed_route.odb
+else
+ROUTED_DB := $(BUILD_DIR)/eco_route.odb
+endif
+ROUTED_DEF := $(ROUTED_DB:.odb=.def)
+REPAIR_FILL := $(BUILD_DIR)/repair_fill
+$(ROUTED_DEF): $(ROUTED_DB)
+$(SUMS)/repair_fill: flow/gds.py flow/fill.py $(ROUTED_DEF) FORCE
+	$(call content_sum)
+$(REPAIR_FILL)/boxes.txt: $(SUMS)/repair_fill
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	$(PYTHON_EXE) flow/gds.py $(ROUTED_DEF) $(@D)/unfilled.gds $(KIT_MAP) --lef $(KIT_LEF) --cells $(KIT_GDS) \
+	    > $(BUILD_DIR)/logs/repair_gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/repair_gds.log; exit 1; }
+	$(PYTHON_EXE) flow/fill.py $(@D)/unfilled.gds $(@D)/filled.gds --kit-drc $(KIT_DRC) --boxes $@.new --processes $(FILL_PROCESSES) \
+	    --report $(@D)/fill.rpt > $(BUILD_DIR)/logs/repair_fill.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/repair_fill.log; exit 1; }
+	@rm -f $(@D)/unfilled.gds $(@D)/filled.gds
+	@mv $@.new $@
+
 ifneq ($(REVISION),base)
-# The misses that the extracted wires show, repaired on the new cells alone
-$(SUMS)/route: flow/eco_fix.tcl flow/spef_scale.py $(FLOW) $(BUILD_DIR)/eco_route.odb FORCE
+# The misses that the extracted wires with fill show, repaired on the new cells and on base cells of failing paths
+$(SUMS)/route: flow/eco_fix.tcl flow/spef_scale.py $(FLOW) $(BUILD_DIR)/eco_route.odb $(REPAIR_FILL)/boxes.txt FORCE
 	$(call content_sum)
 $(BUILD_DIR)/route.odb: $(SUMS)/route
 	$(call layout_step,eco_fix)
 else
-$(SUMS)/route: flow/route.tcl $(FLOW) $(BUILD_DIR)/global_route.odb FORCE
+$(SUMS)/detailed_route: flow/route.tcl $(FLOW) $(BUILD_DIR)/global_route.odb FORCE
+	$(call content_sum)
+$(BUILD_DIR)/detailed_route.odb: $(SUMS)/detailed_route
+	$(call layout_step,route)
+
+# The misses that the extracted wires with fill show, repaired on the routed layout, which is routed again
+$(SUMS)/route: flow/route_repair.tcl flow/spef_scale.py $(FLOW) $(BUILD_DIR)/detailed_route.odb $(REPAIR_FILL)/boxes.txt FORCE
 	$(call content_sum)
 $(BUILD_DIR)/route.odb: $(SUMS)/route
-	$(call layout_step,route)
+	$(call layout_step,route_repair)
 endif
 route: $(BUILD_DIR)/route.odb
 
@@ -485,11 +513,11 @@ early: $(BUILD_DIR)/place.odb
 ci: ci-function flow check-flow check-flow-fails early check-floorplan check-floorplan-final check-floorplan-fails \
     check-reset-x check-scan check-clocks equiv-layout views check-views check-views-fails ci-eco
 
-# The ECO revision's bench, its layout on the routed base, the flow gate, the frozen base and scan shift.
+# The ECO revision's bench, its layout on the routed base, the flow gate, the frozen base, scan shift and its views.
 .PHONY: ci-eco ci-revision eco-bench
 ci-eco:
 	$(MAKE) REVISION=eco ci-revision
-ci-revision: eco-bench flow eco-patch-fails check-flow check-eco-frozen check-eco-frozen-fails check-scan
+ci-revision: eco-bench flow eco-patch-fails check-flow check-eco-frozen check-eco-frozen-fails check-scan check-views
 eco-bench: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_$(REVISION)_bench
 

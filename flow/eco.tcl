@@ -206,3 +206,4 @@ foreach name $held {
 }
 close $channel
 write_db $build_dir/eco_route.odb
+write_def $build_dir/eco_route.def

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/routed_timing.tcl
 set_thread_count $threads
 read_corners
 read_db $build_dir/eco_route.odb
@@ -14,23 +15,13 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 
 # EXTRACTED TIMING
-# The ECO stage repaired on placement estimates. Here the routed wires are extracted, and the misses that they
-# show are repaired on the new cells and buffers alone: every base cell stays held where it is and at its size.
-# The platform's RC script gives the vias a tenth of the resistance that the kit's technology LEF gives,
-# which sign-off's extraction reads. The extraction takes the kit's values.
-foreach {layer resistance} {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.0040 TopVia2 0.0022} {
-    set_layer_rc -via $layer -resistance $resistance
-}
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/eco/extracted.spef
-
-# The extraction rules are nominal, and sign-off times setup with their capacitance times 1.12 and hold with it
-# times 0.88. New loads on long base nets lose most to that: read nominally, a register read path passed by
-# 0.48 ns that sign-off failed by 0.03 ns. Each corner here reads its capacitance as sign-off does.
-foreach {name scale} {slow 1.12 fast 0.88} {
-    exec python3 flow/spef_scale.py $build_dir/eco/extracted.spef $build_dir/eco/extracted_$name.spef $scale
-    read_spef -corner $name $build_dir/eco/extracted_$name.spef
-}
+# The ECO stage repaired on placement estimates. Here the routed wires are extracted with the fill laid on this
+# same layout (flow/routed_timing.tcl), each corner read as sign-off and the models read it, and the misses that
+# they show are repaired on the new cells and buffers alone: every base cell stays held where it is and at its
+# size. New loads on long base nets lose most to the corner's factor: read nominally, a register read path
+# passed by 0.48 ns that sign-off failed by 0.03 ns.
+read_routed_parasitics $build_dir/eco $build_dir/repair_fill/boxes.txt
+report_routed "eco fix" before
 report_drift_slack $reports/eco_fix_before.rpt
 
 remove_fillers
@@ -50,7 +41,7 @@ foreach name $held {
 # flow left as they are.
 set drift_reserve 0.15
 hold_drift_reserve 1
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 hold_drift_reserve 0
 
 # BASE CELLS ON FAILING PATHS
@@ -59,7 +50,7 @@ hold_drift_reserve 0
 # cells of the paths still under the margin are freed to be resized and legalized, which the bound on
 # changed base cells allows. Buffers are neither removed nor pins swapped, so the base logic stays as it is.
 set freed {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $routed_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
         set cell [get_cells -quiet -of_objects [get_property $point pin]]
         if {![llength $cell]} continue
@@ -76,11 +67,12 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_m
     }
 }
 puts "eco fix: [llength $freed] base cells freed on paths under the setup margin"
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $routed_setup_margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.0
 detailed_placement
 check_placement
 report_drift_slack $reports/eco_fix_after.rpt
+report_routed "eco fix" after
 
 # ROUTING
 set rerouted 0

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/routed_timing.tcl
 set_thread_count $threads
 read_corners
 read_db $build_dir/route.odb
@@ -22,11 +23,8 @@ check_antennas -report_file $reports/final_antenna.rpt
 check_placement
 
 # EXTRACTED TIMING
-# The platform's RC script gives the vias a tenth of the resistance that the kit's technology LEF gives,
-# which sign-off's extraction reads. The extraction takes the kit's values.
-foreach {layer resistance} {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.0040 TopVia2 0.0022} {
-    set_layer_rc -via $layer -resistance $resistance
-}
+# With the kit's via resistance (flow/routed_timing.tcl)
+kit_via_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final/$design.spef
 read_spef $final/$design.spef

@@ -29,4 +29,5 @@ global_connect
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $reports/antenna_route.rpt
 
-write_db $build_dir/route.odb
+write_db $build_dir/detailed_route.odb
+write_def $build_dir/detailed_route.def

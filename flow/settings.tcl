@@ -82,6 +82,7 @@ set slew_margin 10                     ;# percent, for the extracted wires to co
 set cap_margin 35                     ;# a flop output read 305 fF against 300 in sign-off at 20
 set max_wire_length 800                ;# um; routed detours round the SRAMs doubled a net's load
 set hold_margin 0.05
+set routed_setup_margin 0.1            ;# on the routed extraction with fill, for the new wires and the fill laid again
 set sram_hold_margin 0.1               ;# the SRAM's hold time of about 1 ns moves most across corners
 set hold_uncertainty 0.05              ;# as the constraints give it for both clocks
 set setup_uncertainty 0.23             ;# as the constraints give it for clk

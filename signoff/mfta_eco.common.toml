@@ -14,11 +14,11 @@ keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_reg_core.truncate$_DFFE_PN0P_"]
 reason = "the new CONTROL bit is the one added flop, on the clock leaf, reset and scan enable of the freeze bit beside it"
 
-# At most 2% of the base's 142,494 placed cells (fill aside) may move, change size or go.
+# At most 2% of the base's 144,455 placed cells (fill and SRAMs aside, run r044) may move, change size or go.
 [[goal]]
 figure = "cells_changed"
 value = "cells_moved + cells_resized + cells_removed"
-max = 2849
+max = 2889
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
