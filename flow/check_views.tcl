@@ -280,6 +280,78 @@ if {$slow eq "" || $fast eq ""} {
     }
 }
 
+# MINIMUM PERIODS
+# Each model's minimum period of each clock is at most that clock's period in the hand-off's functional
+# constraints, which the chip's timer reads beside the models. The constraints are run in an interpreter
+# of their own where create_clock only notes its name and period, so that their variables and expressions
+# count as the timer would read them.
+set sdc_file $view_dir/${design}_func.sdc
+set periods [dict create]
+if {![file exists $sdc_file]} {
+    fail "no functional constraints [file tail $sdc_file] to take the clock periods from"
+} else {
+    set reader [interp create -safe]
+    $reader eval {
+        set clocks {}
+        proc create_clock {args} {
+            set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
+            set period [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
+            lappend ::clocks $name $period
+        }
+        proc unknown {args} { return "" }
+    }
+    set channel [open $sdc_file]
+    set text [read $channel]
+    close $channel
+    if {[catch { $reader eval $text } message]} {
+        fail "[file tail $sdc_file] did not read: $message"
+    } else {
+        set periods [$reader eval { set clocks }]
+    }
+    interp delete $reader
+}
+foreach clock {clk reg_clk} {
+    if {![dict exists $periods $clock] || ![string is double -strict [dict get $periods $clock]]} {
+        fail "[file tail $sdc_file] gives no period of $clock"
+        dict unset periods $clock
+    }
+}
+# The minimum_period arc of a clock pin, {pin value}, from the model's text
+proc minimum_periods {file} {
+    set found {}
+    set pin ""
+    set in_period 0
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set in_period 0; continue }
+        if {[regexp {timing_type : minimum_period} $line]} { set in_period 1; continue }
+        if {$in_period && [regexp {values\("\s*([-0-9.eE+]+)} $line -> value]} {
+            dict lappend found $pin $value
+        }
+        if {[regexp {^\s*timing\(\)} $line]} { set in_period 0 }
+    }
+    close $channel
+    return $found
+}
+foreach corner $corners {
+    set file $view_dir/${design}_$corner.lib
+    if {![file exists $file]} continue
+    set found [minimum_periods $file]
+    dict for {clock period} $periods {
+        if {![dict exists $found $clock]} {
+            fail "[file tail $file]: no minimum period of $clock"
+            continue
+        }
+        set minimum [tcl::mathfunc::max {*}[dict get $found $clock]]
+        if {$minimum > $period} {
+            fail [format "%s: %s minimum period %.3f ns over its period of %.3f ns" [file tail $file] $clock $minimum $period]
+        } else {
+            puts [format "views check: %s: %s minimum period %.3f ns within its period of %.3f ns" [file tail $file] \
+                $clock $minimum $period]
+        }
+    }
+}
+
 if {$failures} {
     puts "VIEWS CHECK FAIL: $failures faults"
 } else {

@@ -182,7 +182,8 @@ check-views: $(VIEW_FILES) flow/check_views.tcl
 	    status=$$?; $(call expect,$(VIEW_WORK)/check.log,views check,$$status)
 
 # A fast model that carries the slow corner's delays, as one written with both corners loaded would, the
-# nominal parasitics in place of the fast ones, and an abstract without its VDD pin and antenna figures.
+# nominal parasitics in place of the fast ones, a typical model whose clk minimum period is the 7.747 ns
+# of release 1.3's slow model, and an abstract without its VDD pin and antenna figures.
 check-views-fails: $(VIEW_FILES) flow/check_views.tcl
 	@rm -rf $(VIEW_WORK)/bad && mkdir -p $(VIEW_WORK)/bad
 	@cp $(VIEWS)/$(DESIGN).v $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_WORK)/bad
@@ -192,12 +193,18 @@ check-views-fails: $(VIEW_FILES) flow/check_views.tcl
 	@sed -e 's/slow_1p08V_125C/fast_1p32V_m40C/' -e 's/nom_voltage : 1.08/nom_voltage : 1.32/' \
 	    -e 's/nom_temperature : 125.0/nom_temperature : -40.0/' $(VIEWS)/$(DESIGN)_slow_1p08V_125C.lib \
 	    > $(VIEW_WORK)/bad/$(DESIGN)_fast_1p32V_m40C.lib
+	@cp $(VIEWS)/$(DESIGN)_func.sdc $(VIEW_WORK)/bad
+	@python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+	    head, clock = text.split("pin(\"clk\")", 1); \
+	    clock = re.sub(r"(timing_type : minimum_period;.*?values\(\")[^\"]*", r"\g<1>7.747", clock, count=1, flags=re.S); \
+	    open(path, "w").write(head + "pin(\"clk\")" + clock)' $(VIEW_WORK)/bad/$(DESIGN)_typ_1p20V_25C.lib
 	@sed -e '/^  PIN VDD$$/,/^  END VDD$$/d' -e '/^    ANTENNA/d' $(VIEWS)/$(DESIGN).lef > $(VIEW_WORK)/bad/$(DESIGN).lef
 	@! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEW_WORK)/bad/$(DESIGN).lef || { echo "the case changed nothing in the abstract"; exit 1; }
 	@$(call check_layout,flow/check_views.tcl,VIEW_DIR=$(VIEW_WORK)/bad VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SPEF_SCALES=$(VIEW_SPEF_SCALES),$(VIEW_WORK)/bad/check.log); \
 	    grep -e '^FAIL' -e '^VIEWS CHECK' $(VIEW_WORK)/bad/check.log | cut -c 1-160 | head -n 10; \
 	    grep -q '^VIEWS CHECK FAIL' $(VIEW_WORK)/bad/check.log && grep -q 'no supply pin VDD' $(VIEW_WORK)/bad/check.log && \
 	    grep -q 'not below' $(VIEW_WORK)/bad/check.log && grep -q 'without antenna' $(VIEW_WORK)/bad/check.log && \
-	    grep -q 'fast_1p32V_m40C.spef: capacitance 1.0000 times' $(VIEW_WORK)/bad/check.log || \
+	    grep -q 'fast_1p32V_m40C.spef: capacitance 1.0000 times' $(VIEW_WORK)/bad/check.log && \
+	    grep -q 'typ_1p20V_25C.lib: clk minimum period 7.747 ns over its period of 7.692 ns' $(VIEW_WORK)/bad/check.log || \
 	    { echo "the views check did not reject the case"; exit 1; }
 	@echo "views check rejected the case"
