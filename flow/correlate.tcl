@@ -54,6 +54,28 @@ foreach {check name} {max setup min hold} {
     result $name [format %.4f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
 }
 
+# SCAN ENABLE OF REG_CLK
+# In mode shift, scan_en's paths to the scan enable pins of reg_clk's flops and clock gates are crossings, held
+# to the bound of one clk period that its port budget alone exceeds: signoff/pending holds them open. Each such
+# endpoint is written apart, with that slack and with the worst slack of its paths from elsewhere, or none.
+set aside [open $folder/$mode.$cell_corner.aside w]
+if {$mode eq "shift"} {
+    foreach path [find_timing_paths -path_delay max -from [get_ports scan_en] -to [get_clocks reg_clk] \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set other none
+        foreach other_path [find_timing_paths -path_delay max -to $pin -sort_by_slack -group_path_count 100 \
+                -endpoint_path_count 100] {
+            if {[get_full_name [get_property $other_path startpoint]] ne "scan_en"} {
+                set other [format %.4f [get_property $other_path slack]]
+                break
+            }
+        }
+        puts $aside "[format %.4f [get_property $path slack]] $other [get_full_name $pin]"
+    }
+}
+close $aside
+
 # CAPACITANCE AND SLEW
 # The pin with the least slack against the Liberty limit, as the timer's own check ranks them.
 foreach kind {capacitance slew} {

@@ -36,6 +36,32 @@ def read_results(path):
     return found
 
 
+def read_aside(path, endpoints_path):
+    """The worst setup slack of a mode without scan_en's paths to reg_clk's scan enable pins, which the session
+    wrote apart (signoff/pending holds them open in mode shift), and the count and worst slack of those paths."""
+    for required in (path, endpoints_path):
+        if not required.exists():
+            fail(f"{required} is missing")
+    aside, others = {}, []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 3:
+            fail(f"{path}: unread line: {line}")
+        aside[fields[2]] = float(fields[0])
+        if fields[1] != "none":
+            others.append(float(fields[1]))
+    rest = list(others)
+    for line in endpoints_path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 3:
+            fail(f"{endpoints_path}: unread line: {line}")
+        if fields[0] == "setup" and fields[2] not in aside:
+            rest.append(float(fields[1]))
+    if not rest:
+        fail(f"{endpoints_path} holds no setup endpoint")
+    return min(rest), len(aside), min(aside.values()) if aside else None
+
+
 def read_loop(path, lanes):
     """Each lane's L1 side, L2 side and drift update from the loop report."""
     if not path.exists():
@@ -86,9 +112,20 @@ def main():
                 results[variant, corner, mode] = read_results(args.folder / variant / f"{mode}.{library}.txt")
     loops = {variant: read_loop(args.folder / variant / "loop.txt", args.lanes) for variant in ("unfilled", "filled")}
 
+    # In mode shift, scan_en's paths to reg_clk's scan enable pins are set apart: they are the item that
+    # signoff/pending holds open, and the table shows them on a row of their own that it does not judge.
+    asides = {}
+    for variant in ("unfilled", "filled"):
+        library = CORNERS["slow"]
+        folder = args.folder / variant
+        asides[variant] = read_aside(folder / f"shift.{library}.aside", folder / f"shift.{library}.endpoints")
+
     rows = []
     for mode in MODES:
-        rows.append((f"{mode} setup, slow", results["unfilled", "slow", mode]["setup"], results["filled", "slow", mode]["setup"]))
+        if mode == "shift":
+            rows.append(("shift setup, slow, aside scan_en", asides["unfilled"][0], asides["filled"][0]))
+        else:
+            rows.append((f"{mode} setup, slow", results["unfilled", "slow", mode]["setup"], results["filled", "slow", mode]["setup"]))
         rows.append((f"{mode} hold, fast", results["unfilled", "fast", mode]["hold"], results["filled", "fast", mode]["hold"]))
     for corner, check in (("slow", "setup"), ("fast", "hold")):
         before = results["unfilled", corner, "func"]["sram_read"][check]
@@ -106,6 +143,11 @@ def main():
         table.append(f"{name:<36} {before:9.3f} {after:9.3f} {after - before:+8.3f}")
         if after < 0:
             negative.append(name)
+
+    count = asides["filled"][1]
+    if count:
+        table.append(f"{'shift setup, scan_en to reg_clk':<36} {asides['unfilled'][2]:9.3f} {asides['filled'][2]:9.3f} "
+                     f"{asides['filled'][2] - asides['unfilled'][2]:+8.3f}  {count} pins, open in signoff/pending, not judged")
 
     # The Liberty limits on load and slew, at the pin that the timer ranks worst, with the fill's load
     table.append("")
@@ -133,7 +175,8 @@ def main():
                  f"{over} nets over 1.12 times their unfilled figure, the most {ratios[0][0]:.3f} ({ratios[0][1]})")
     table.append("")
     table.append("fill timing FAIL: with fill: " + ", ".join(negative) if negative
-                 else "fill timing PASS: every slack with fill is positive and every load and slew within its limit")
+                 else "fill timing PASS: every slack with fill is at least zero, scan_en's paths to reg_clk in mode shift aside, "
+                 "and every load and slew within its limit")
     print("\n".join(table))
     (args.folder / "table.txt").write_text("\n".join(table) + "\n")
     return 1 if negative else 0
