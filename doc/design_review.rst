@@ -179,7 +179,8 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - The new cells stand in the bin stage, away from the loop, and only the nets of the change are routed again.
        The drift update with fill came out at +0.137 ns, above 1.1's +0.007 ns.
      - run r036 (``make REVISION=eco_alarm fill-timing``, a target of commit ``b449315``). On the present layouts
-       the drift update with fill is read by ``make REVISION=eco fill-timing``
+       the ECO's fix stage repairs on the extraction with fill, and ``make REVISION=eco fill-timing`` reads the
+       worst drift update at +0.156 ns with fill (run r044)
    * - A7
      - Timing with fill judges slack alone: the worst net's 247 fF with the fill's 12.4% and the 1.12 scale reaches
        about 311 fF, over the 300 fF limit of a register output.
@@ -187,8 +188,8 @@ or flow run that covers it. Bench runs are named by their ``+test`` argument.
      - ``make fill-timing`` holds every corner's worst load and slew with fill to the Liberty limits. In run r036 it
        found two intake queue flops at 314 and 310 fF on both 1.1 layouts, which the 1.2 revisions gave the next
        drive strength.
-     - ``make fill-timing`` and ``make REVISION=eco fill-timing`` on the present layouts, and run r036 on those of
-       release 1.2
+     - ``make fill-timing`` and ``make REVISION=eco fill-timing``, which pass on the present layouts with every load
+       and slew within its limit (run r044), and run r036 on those of release 1.2
    * - A8
      - The plan's event rate used four-lane figures. With three lanes a busy lane makes up to 44.6 M/s of events,
        above a third of the 130 M/s output.

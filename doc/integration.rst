@@ -7,15 +7,18 @@ pair, ``VDD`` and ``VSS`` at 1.20 V. Signals use Metal1 to Metal5, the block's g
 left to the chip. The function and the ports are given in the Media flow timing analyzer specification and the Media
 flow timing analyzer interface. These notes cover what the chip needs to place, power, clock and time the block.
 
-These notes go with release 1.3 of both revisions, the base revision ``mfta`` and the ECO revision ``mfta_eco``. Both
-are new layouts, which run r040 made from the sources of commit ``7d90132``, and run r041 is their sign-off from a
-fresh clone of that commit. Release 1.2's revisions ``mfta_alarm`` and ``mfta_eco_alarm`` are no longer built, and
-their notes stand in this file at commit ``b449315`` (run r038).
+These notes go with release 1.4 of both revisions, the base revision ``mfta`` and the ECO revision ``mfta_eco``.
+Release 1.4 has the RTL of release 1.3 and new layouts, which run r044 made at commit ``423926a``. Up to detailed
+routing they are release 1.3's layouts of run r040. A stage after detailed routing then repairs them on their
+extraction with the metal fill (Media flow timing analyzer specification, Timing with fill). Release 1.3's sign-off
+is run r041, and release 1.4's is run r045 (Sign-off state and open points). Release 1.2's revisions ``mfta_alarm``
+and ``mfta_eco_alarm`` are no longer built, and their notes stand in this file at commit ``b449315`` (run r038).
 
-Figures in these notes come from run r040's layouts: the views of ``make views`` and ``make REVISION=eco views``, the
-flow's reports, and ``make model-figures``, ``make check-handoff-sdc-open`` and ``make fill-timing`` in each
-revision. Figures of sign-off's timing come from a sign-off subset on r040's base layout (``signoff run
-signoff/mfta.toml --only slack,constrained,exceptions,sdc``), called r040's sign-off subset below.
+Figures in these notes come from run r044's layouts unless another run is named: the views of ``make views`` and
+``make REVISION=eco views``, the flow's reports, and ``make model-figures``, ``make check-handoff-sdc`` and ``make
+fill-timing`` in each revision. Sign-off has not yet timed these layouts. Figures of sign-off's timing come from a
+sign-off subset on release 1.3's base layout of run r040 (``signoff run signoff/mfta.toml --only
+slack,constrained,exceptions,sdc``), called r040's sign-off subset below.
 
 Views
 -----
@@ -61,11 +64,11 @@ resistances stay as extracted. The typical SPEF is the extraction itself. The vi
 first 1,000 nets of each file with the typical one's and found 1.1200 and 0.8800 in both revisions.
 
 The SPEFs are the flow's extraction. Sign-off extracts the layout again with the same rules. On five port nets that
-we compared (``clk``, ``rec_valid``, ``rec_ready``, ``evt_valid`` and ``reg_ack``), the flow's totals on the base
+we compared (``clk``, ``rec_valid``, ``rec_ready``, ``evt_valid`` and ``reg_ack``), the flow's totals on r040's base
 layout came out 1.1 to 7.5% above those of sign-off's typical extraction in r040's sign-off subset. We have not
-compared the whole files.
+compared them on r044's layouts, nor the whole files.
 
-The SPEFs hold no fill, as sign-off's extraction holds none. The fill's load was bounded separately (Metal fill
+The SPEFs hold no fill, as sign-off's extraction holds none. The fill's load is bounded separately (Metal fill
 below).
 
 Timing models
@@ -89,9 +92,12 @@ every connected output pin a diffusion area, and that every port has an arc, exc
 (unused flags, Media flow timing analyzer interface, Record interface). It also checks each model's nominal voltage
 and temperature against its corner, that at the fast corner every output's clock-to-output and each clock's tree delay
 are below the slow corner's, with the typical clock-to-output between them, and each SPEF's scale against the typical
-one. In both revisions the fast outputs came out at 0.36 to 0.45 times the slow ones. ``make check-views-fails`` runs
-the check on a fast model that carries the slow delays, on the nominal SPEF handed off as the fast one, and on an
-abstract without its ``VDD`` pin and antenna figures, and passes only when all four faults are reported.
+one. It fails a model whose minimum period of ``clk`` or ``reg_clk`` exceeds that clock's period in
+``mfta_func.sdc``, which the chip's timer reads beside the models. In both revisions the fast outputs came out at 0.36
+to 0.45 times the slow ones, and every minimum period within its clock's period (Clocks). ``make check-views-fails``
+runs the check on a fast model that carries the slow delays, on the nominal SPEF handed off as the fast one, on a
+typical model whose ``clk`` minimum period is set to 7.747 ns, and on an abstract without its ``VDD`` pin and antenna
+figures, and passes only when all five faults are reported. CI runs ``make check-views`` in both revisions.
 
 The GDS and the netlist are copies of what the flow wrote. The GDS is not read again here.
 
@@ -103,7 +109,7 @@ Two revisions ship. The base revision truncates the drift update, and the ECO re
 builds the ECO revision's views into ``build/mfta_eco/views/`` with the same names and checks. ``make handoff`` builds
 both and collects them with the run records in ``build/handoff/``, beside a list of their sha256 sums. The ECO revision
 is the base layout with the changed logic replaced in place, so the two share the outline, the pins, the supply straps,
-the macro placements and the clock tree. The two abstracts of run r040 are identical byte for byte, antenna areas
+the macro placements and the clock tree. The two abstracts of run r044 are identical byte for byte, antenna areas
 included. The chip can take either revision's GDS, netlist, SPEFs and timing models without other changes.
 
 The table gives the ECO revision's clock and model figures, read as the base's under Clocks and Port budgets (``make
@@ -118,13 +124,13 @@ REVISION=eco views`` and ``make REVISION=eco model-figures``).
    * - ``clk`` mean at registers, slow / typical / fast
      - 2.266 / 1.479 / 1.022 ns
    * - ``clk`` tree min / max, slow
-     - 2.021 / 2.442 ns
+     - 2.020 / 2.441 ns
    * - ``clk`` tree min / max, typical
-     - 1.320 / 1.609 ns
+     - 1.319 / 1.609 ns
    * - ``clk`` tree min / max, fast
-     - 0.911 / 1.124 ns
+     - 0.912 / 1.124 ns
    * - ``clk`` minimum period, slow / typical / fast model
-     - 7.646 / 4.807 / 3.261 ns
+     - 7.494 / 4.792 / 3.260 ns
    * - ``reg_clk`` mean at registers, slow / typical / fast
      - 0.630 / 0.413 / 0.286 ns
    * - ``reg_clk`` tree min / max, slow
@@ -134,25 +140,23 @@ REVISION=eco views`` and ``make REVISION=eco model-figures``).
    * - ``reg_clk`` tree min / max, fast
      - 0.258 / 0.300 ns
    * - ``rec_valid``, ``rec_data`` setup slow / hold fast
-     - 0.891 / 0.622 ns
+     - 0.894 / 0.620 ns
    * - ``rec_ready`` clock-to-output, latest slow / earliest fast
-     - 3.231 / 1.354 ns
+     - 3.228 / 1.353 ns
    * - ``evt_valid``, ``evt_data`` clock-to-output, latest slow / earliest fast
-     - 3.482 / 1.242 ns
+     - 3.482 / 1.244 ns
    * - ``evt_ready`` setup slow / hold fast
-     - 0.495 / 0.551 ns
+     - 0.497 / 0.550 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` setup slow / hold fast
-     - 1.480 / 0.159 ns
+     - 1.481 / 0.151 ns
    * - ``reg_ack``, ``reg_rdata`` clock-to-output, latest slow / earliest fast
-     - 1.846 / 0.567 ns
+     - 1.874 / 0.567 ns
    * - ``scan_in`` setup slow / hold fast
-     - 2.259 / 0.736 ns
+     - 2.253 / 0.726 ns
    * - ``scan_out`` clock-to-output, latest slow / earliest fast
-     - 3.881 / 1.113 ns
+     - 3.453 / 1.092 ns
 
-The two revisions' models agree within 2 ps but for two figures. The ECO's ``clk`` minimum period is 0.101 ns shorter
-at the slow corner (Clocks) and 0.067 ns shorter at the typical one, and its ``scan_in`` setup is 4 to 7 ps longer at
-every corner. We have not traced the paths behind the typical figure and ``scan_in``.
+The two revisions' models agree within 2 ps in every figure, the minimum periods included.
 
 The ECO's hand-off constraints name the same reference registers as the base's in both modes (Constraints for the
 chip), with means at the registers of 2.321 / 1.042 ns for ``clk`` and 0.769 / 0.326 ns for ``reg_clk`` (slow /
@@ -179,7 +183,7 @@ registers:
 =========== ================================================================ ==============================
 Clock       Reference register (clock pin)                                   Mean at registers, slow / fast
 =========== ================================================================ ==============================
-``clk``     ``gen_lane[1].u_lane.u_issue.flow_last[340]$_DFFE_PN0P_/CLK``    2.320 / 1.041 ns
+``clk``     ``gen_lane[1].u_lane.u_issue.flow_last[340]$_DFFE_PN0P_/CLK``    2.321 / 1.041 ns
 ``reg_clk`` ``u_reg_port.held_wdata[18]$_DFFE_PP_/CLK``                      0.769 / 0.326 ns
 =========== ================================================================ ==============================
 
@@ -195,27 +199,28 @@ registers on its own arrivals and can pick another register near the mean than t
 ``make check-handoff-sdc-fails`` passes only when the check rejects the functional constraints copied as they are,
 which source the sign-off procedure and leave the clocks ideal, and a hand-off file whose register port delays count
 from the ``reg_ack`` register. ``make check-handoff-sdc-open-fails`` runs the same two cases in OpenROAD's timer.
-The two failing cases were not run on the layouts of r040.
+The two failing cases were run on neither the layouts of r040 nor those of r044.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Check
-     - Result in both revisions (r040)
+     - Result in both revisions
    * - ``check-handoff-sdc``, the layout tool's timer
-     - pass, every port's slack equal to that under the project's constraints (to the 0.1 ps printed) for the 580
-       timed port and corner pairs of the functional mode and the 578 of the shift mode
+     - pass in r044, every port's slack equal to that under the project's constraints (to the 0.1 ps printed) for the
+       580 timed port and corner pairs of the functional mode and the 578 of the shift mode
    * - ``check-handoff-sdc-open``, OpenROAD's timer
-     - pass, every port's slack within 0.2 ps (base) and 0.4 ps (ECO) of that under the project's constraints in both
-       modes (3 ps allowed). There the sign-off procedure picks ``flow_last[338]`` (base) and ``flow_last[342]`` (ECO)
-       of the same lane for ``clk``, and the same register for ``reg_clk``.
+     - not run on r044's layouts. On r040's it passed, every port's slack within 0.2 ps (base) and 0.4 ps (ECO) of
+       that under the project's constraints in both modes (3 ps allowed). There the sign-off procedure picked
+       ``flow_last[338]`` (base) and ``flow_last[342]`` (ECO) of the same lane for ``clk``, and the same register for
+       ``reg_clk``.
 
 Notes for timing the block with these files:
 
 - The two timers time an output delay with a reference pin differently. With the same constraints and parasitics,
-  the layout tool gives every output port of the base 73 to 215 ps less setup and hold slack than OpenROAD at the
-  slow corner and 37 to 106 ps less at the fast one, while the inputs agree within 2.0 ps (the two readings of the
+  the layout tool gave every output port of r040's base 73 to 215 ps less setup and hold slack than OpenROAD at the
+  slow corner and 37 to 106 ps less at the fast one, while the inputs agreed within 2.0 ps (the two readings of the
   project's functional constraints in ``make check-handoff-sdc`` and ``make check-handoff-sdc-open``). Sign-off's
   output slacks are OpenROAD's, so the figures of our layout tool are the more pessimistic of the two.
 - Sign-off reads each corner in a session of its own, where the procedure picks the register nearest that corner's
@@ -291,53 +296,57 @@ The block's GDS carries its own metal fill on Metal1 to Metal5 and TopMetal1 (Me
 specification, Metal fill). The chip's fill must stay out of the block's outline on those layers, and TopMetal2 over
 the block is the chip's to use and fill. There is no fill over the SRAMs and 2 um around them, within 5 um of a pin,
 or in a 2 um band along the block's edge, so the chip's wires can reach the pins at the kit's spacing. Fill is
-floating. LVS, the kit's main rules and its density rules were run on the filled GDS files of both revisions (run
-r042).
+floating. LVS and the kit's main rules are part of sign-off (run r045). The kit's density deck has not yet been run
+on the filled GDS files of r044. On those of release 1.3 LVS passed, and the kit's main and density rules found nothing
+but the chip's AFil.g and TM2.c, in both revisions (run r042).
 
-With its fill, the block's global densities are the following, in % of its outline (the fill report of each
-revision at commit ``61e9dca``, the ECO's within 0.1 of the base's).
+With its fill, the block's global densities are the following, in % of its outline. They are the fill stage's own
+count of drawn and fill area (the fill report of each revision, the ECO's within 0.1 of the base's), not the kit's
+density deck.
 
 =========== ======= ======= ======= ======= ======= ========== ==========
 Layer       Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2
 =========== ======= ======= ======= ======= ======= ========== ==========
-Base        40.5    38.3    37.4    47.6    42.1    35.1       0
+Base        40.6    38.2    37.5    47.6    42.2    35.1       0
 Kit's range 35-60   35-60   35-60   35-60   35-60   25-70      25-70
 =========== ======= ======= ======= ======= ======= ========== ==========
 
 The fill keeps 0.6 um from the block's own metal on Metal1, Metal4 and Metal5, above the kit's 0.42 um, to limit the
 load that it adds to signal wires. Metal2 and Metal3, the most routed, take the kit's 0.42 um, which they need to
 reach the global minimum of 35%. TopMetal2 (TM2.c) is the chip's layer. The block fills no front-end layers, so
-Activ's global density (AFil.g, 34.5% against 35%) is the chip's to meet as well, and GatPoly stands at 21.6%
-against its 15% (density deck of run r042).
+Activ's global density (AFil.g) is the chip's to meet as well. On release 1.3's GDS files the kit's density deck read
+Activ at 34.5% against 35% and GatPoly at 21.6% against its 15% (run r042).
 
-The SPEFs and models do not include the fill's load. ``make fill-timing`` bounds it. It adds every fill rectangle to
-the final database as a wire of one grounded net, extracts it with the flow's extractor, scales both extractions as
+The SPEFs and models do not include the fill's load. The flow repairs the routed layout on an extraction that holds
+the fill, and ``make fill-timing`` bounds the fill's load on the final layout. It adds every fill rectangle to the
+final database as a wire of one grounded net, extracts it with the flow's extractor, scales both extractions as
 sign-off scales them and times them in the flow's own timer. A grounded piece takes at least the charge of a floating
-one. The fill adds 13.8% to the nominal capacitance of the nets in the base and 13.7% in the ECO revision. The table gives the slacks in ns
-and the worst load at the slow corner.
+one. The fill adds 13.7% to the nominal capacitance of the nets in the base and 13.6% in the ECO revision. The table
+gives the slacks in ns, and at the slow corner the load and the slew that come nearest their Liberty limits.
 
-====================================== ========== ========== ========== ==========
-Figure                                 Base,      Base,      ECO,       ECO,
-                                       unfilled   filled     unfilled   filled
-====================================== ========== ========== ========== ==========
-func setup, slow                       -0.055     -0.205     +0.046     -0.186
-func hold, fast                        +0.051     +0.053     +0.043     +0.058
-SRAM read setup, slow, worst of 9      +0.340     +0.367     +0.340     +0.367
-SRAM read hold, fast, worst of 9       +2.069     +2.098     +2.069     +2.098
-drift update, slow, worst lane         +1.228     +1.111     +0.162     +0.032
-shift setup, slow                      -14.438    -15.907    -14.465    -15.912
-load of ``_129860_``, slow (300 fF)    301.0 fF   367.8 fF   301.0 fF   367.8 fF
-====================================== ========== ========== ========== ==========
+========================================================= ========== ========== ========== ==========
+Figure                                                    Base,      Base,      ECO,       ECO,
+                                                          unfilled   filled     unfilled   filled
+========================================================= ========== ========== ========== ==========
+func setup, slow                                          +0.198     +0.100     +0.199     +0.100
+func and shift hold, fast                                 +0.062     +0.068     +0.041     +0.066
+shift setup, slow, ``scan_en`` to ``reg_clk`` set apart   +6.462     +6.451     +6.462     +6.450
+SRAM read setup, slow, worst of 9                         +0.341     +0.371     +0.338     +0.370
+SRAM read hold, fast, worst of 9                          +2.071     +2.098     +2.070     +2.099
+loop L1 side, slow, worst lane                            +0.211     +0.100     +0.201     +0.100
+drift update, slow, worst lane                            +1.227     +1.112     +0.200     +0.156
+load nearest its limit, slow (64 fF)                      11.9 fF    12.2 fF    11.9 fF    12.2 fF
+slew nearest its limit, slow (0.595 ns)                   0.287 ns   0.318 ns   0.287 ns   0.318 ns
+``scan_en`` to the 96 ``reg_clk`` pins, shift setup, slow -13.549    -14.786    -13.572    -14.808
+========================================================= ========== ========== ========== ==========
 
-``make fill-timing`` therefore fails in both revisions. In the flow's timer the base misses setup by 0.055 ns at the
-slow corner even without fill, on lane 2's L1 side (``l2_predicted[63]``), which sets the base model's minimum period
-(Clocks). With the fill's bound 31 endpoints of the base and 17 of the ECO revision miss, by up to 0.205 and
-0.186 ns: in the loops of lanes 0 and 2, in intake queue flops, in two rate converter sums, at the inputs of one SRAM
-and at one clock gate's enable. The output of ``_129860_``, an sg13g2_inv_1, carries more than its Liberty limit of 300 fF in both
-extractions. Shift setup is the miss of ``scan_en`` at the ``reg_clk`` pins (Scan enable in mode shift), which the
-fill deepens by 1.5 ns. Sign-off times the layouts without fill on its own extraction, where the base keeps positive
-setup slack (Clocks), and floating fill loads a net less than the grounded bound. The port paths in the models were
-not timed again with fill.
+``make fill-timing`` passes in both revisions. With the fill's bound the worst functional setup slack is +0.100 ns in
+both, the margin to which the flow repairs the routed layout, and every load and slew is within its Liberty limit.
+The load nearest its limit is on an SRAM output (``A_DOUT[19]`` of lane 1's engine 0). In mode ``shift`` the check
+judges setup without ``scan_en``'s paths to the 96 scan enable pins of ``reg_clk``, which are the open item of Scan
+enable in mode shift, and prints them on the last row, which it does not judge. The fill deepens that miss by
+1.24 ns. Sign-off times the layouts without fill on its own extraction, and floating fill loads a net less than the
+grounded bound. The port paths in the models were not timed again with fill.
 
 Clocks
 ------
@@ -357,21 +366,19 @@ Corner   ``clk`` mean at  ``clk`` tree,     ``clk`` minimum   ``reg_clk``      `
          registers        min / max         period (model)    mean at          tree, min / max
                                                               registers
 =======  ===============  ================  ================  ===============  ================
-slow     2.265 ns         2.019 / 2.441 ns  7.747 ns          0.630 ns         0.575 / 0.656 ns
-typical  1.478 ns         1.319 / 1.608 ns  4.874 ns          0.413 ns         0.377 / 0.432 ns
-fast     1.021 ns         0.910 / 1.123 ns  3.262 ns          0.286 ns         0.258 / 0.300 ns
+slow     2.265 ns         2.019 / 2.440 ns  7.494 ns          0.630 ns         0.575 / 0.656 ns
+typical  1.479 ns         1.319 / 1.608 ns  4.792 ns          0.413 ns         0.377 / 0.432 ns
+fast     1.022 ns         0.911 / 1.123 ns  3.261 ns          0.286 ns         0.258 / 0.300 ns
 =======  ===============  ================  ================  ===============  ================
 
 These sessions leave out the constraints' driver on the clock inputs, as the models do. With it, the slow means are
-0.055 ns (``clk``) and 0.139 ns (``reg_clk``) later (Constraints for the chip). The SRAM clock pins are not counted in
-the mean. They lead their capture flops by 0.150 to 0.231 ns at the slow corner on purpose, to give the SRAM read more
+0.056 ns (``clk``) and 0.139 ns (``reg_clk``) later (Constraints for the chip). The SRAM clock pins are not counted in
+the mean. They lead their capture flops by 0.150 to 0.230 ns at the slow corner on purpose, to give the SRAM read more
 time (the flow's final SRAM clock report).
 
-The slow model's minimum period of ``clk`` is 7.747 ns, 0.055 ns over the 7.692 ns period. It is the period less the
-worst functional setup slack that the flow's timer finds on the slow SPEF without fill (Metal fill), and the ECO's
-slow model follows its own slack in the same way (Revisions). Sign-off times the same base layout with +0.252 ns of setup
-slack in the functional mode at the slow corner (r040's sign-off subset). A chip timer that checks the model's minimum
-period will report the base as failing it at the slow corner (Sign-off state and open points).
+The slow model's minimum period of ``clk`` is 7.494 ns in both revisions, within the 7.692 ns period as the views
+check requires (Checks of the views). It is the period less the worst functional setup slack that the flow's timer
+finds on the slow SPEF without fill (+0.198 ns in the base, Metal fill).
 
 Port budgets
 ------------
@@ -397,44 +404,44 @@ model-figures``).
      - ``clk``
      - 2.9 ns
      -
-     - setup 0.891 ns
-     - hold 0.622 ns
+     - setup 0.895 ns
+     - hold 0.620 ns
    * - ``rec_ready``
      - ``clk``
      -
      - 2.9 ns
-     - 3.230 ns
-     - 1.354 ns
+     - 3.228 ns
+     - 1.353 ns
    * - ``evt_valid``, ``evt_data``
      - ``clk``
      -
      - 3.8 ns
      - 3.481 ns
-     - 1.242 ns
+     - 1.244 ns
    * - ``evt_ready``
      - ``clk``
      - 3.8 ns
      -
-     - setup 0.496 ns
-     - hold 0.551 ns
+     - setup 0.498 ns
+     - hold 0.550 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 8 ns
      -
      - setup 1.480 ns
-     - hold 0.159 ns
+     - hold 0.151 ns
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      -
      - 9 ns
-     - 1.846 ns
+     - 1.874 ns
      - 0.567 ns
    * - ``scan_in``, ``scan_out``
      - either
      - 30% of the period
      - 30% of the period
-     - setup 2.252 ns, output 3.880 ns
-     - hold 0.736 ns, output 1.113 ns
+     - setup 2.251 ns, output 3.453 ns
+     - hold 0.726 ns, output 1.092 ns
    * - ``scan_en``, mode ``shift`` only
      - ``clk``
      - 30% of the period
@@ -491,9 +498,11 @@ Scan enable in mode shift
 ``shift`` it has no case value and is timed against ``clk`` with the budget of the other test inputs, 30% of the
 40 ns period (12 ns), counted from the mean clock arrival at the registers. Of its pins, 96 are in the ``reg_clk``
 domain (the register port's 85 scan flops and 11 clock gates) and the rest in the ``clk`` domain. The figures are
-sign-off's on the base layout, from the timing reports and the endpoint table of mode ``shift`` in r040's sign-off
-subset, with the port's slack in the flow's own timer and extraction from ``make views`` beside them. The ECO
-revision's flow figures are within 12 ps of the base's.
+sign-off's on release 1.3's base layout, from the timing reports and the endpoint table of mode ``shift`` in r040's
+sign-off subset, with the port's slack in the flow's own timer and extraction from ``make views`` on that layout
+beside them. There the ECO revision's flow figures were within 12 ps of the base's. Sign-off has not yet timed mode
+``shift`` on r044's layouts, on which the flow's timer reads the worst slack at the ``reg_clk`` pins as -13.549 ns at
+slow without fill, against -14.438 ns on r040's (``make fill-timing``, Metal fill).
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +542,8 @@ clock at the block's pins. We derive this at the slow corner, which needs the mo
   -14.356 ns and the pin arrival of 14.437 ns). With ``reg_clk``'s setup uncertainty of 0.6 ns, ``scan_en`` must settle
   8.211 ns before the next ``reg_clk`` edge, taking no credit for ``reg_clk``'s own tree delay.
 
-We round the larger of the two up to 8.3 ns. At the fast corner the same terms give 2.978 and 3.387 ns.
+We round the larger of the two up to 8.3 ns. At the fast corner the same terms give 2.978 and 3.387 ns. These
+figures are those of r040's layout and have not been derived again on r044's.
 
 For hold, the constraints let ``scan_en`` change from the reference register's clock arrival after each ``clk`` edge
 (its minimum input delay is 0), and the ``clk`` pins then keep the hold slack of the table. Hold at the ``reg_clk``
@@ -555,19 +565,16 @@ block. The host must follow the handshake of the Media flow timing analyzer inte
 Sign-off state and open points
 ------------------------------
 
-The sign-off of release 1.3 is run r041, which builds both revisions from a fresh clone of commit ``7d90132`` and
-checks them on the filled GDS. The state of every target is in the README (mfta: media flow timing analyzer, Targets
-and results). For integration the open points are:
+The sign-off of release 1.4 is run r045, which builds both revisions from a fresh clone and checks them on the
+filled GDS. The state of every target is in the README (mfta: media flow timing analyzer, Targets and results). For
+integration the open points are:
 
 - At the 96 ``reg_clk`` scan enable pins, ``scan_en``'s paths miss the crossing bound of mode ``shift`` by 14.356 ns
   at the slow corner in both revisions (Scan enable in mode shift). The miss stands in the sign-off's list of pending
   items with its figure. The tester must keep to the settling time given there.
-- The base's slow model gives ``clk`` a minimum period of 7.747 ns, over the 7.692 ns period, from a path that the
-  flow's timer finds 0.055 ns short and sign-off does not (Clocks).
-- TopMetal2 and Activ are the chip's to fill (Metal fill). The kit's extra rule decks have not been run on these
-  layouts.
-- Sign-off times the block without its fill. With the fill's load bounded, the flow's own timer finds setup misses of
-  up to 0.205 ns in the functional mode and one output over its load limit, in both revisions (Metal fill).
+- TopMetal2 and Activ are the chip's to fill (Metal fill). The kit's extra rule decks and its density deck have not
+  been run on r044's GDS files.
+- Sign-off times the block without its fill, whose load only the flow's own timer bounds (Metal fill).
 - The static drop is analysed with ideal supplies at the block's TopMetal1 pins; the chip's grid adds its own share.
 - The timing models cover the functional mode only.
 - The slow and fast SPEFs are the nominal extraction scaled as sign-off scales it, not extractions with minimum and

@@ -401,7 +401,8 @@ Fill is kept out of these places:
 On Metal1, Metal4 and Metal5 the spacing to the block's own metal is above the kit's 0.42 um and more than twice the
 space between neighbouring tracks (0.22 to 0.28 um), to limit the coupling that fill adds to a signal wire. Metal2
 and Metal3, the most routed layers, need the kit's minimum spacing and gap to reach its global density of 35%
-(38.3% and 37.4% in the base; 33.6% with 0.6 um, run r042). No net has a keep-out of its own.
+(38.2% and 37.5% in the base, fill report of run r044). With 0.6 um they stayed at 33.6% on the layouts of release
+1.3 (run r042). No net has a keep-out of its own.
 
 Fill on each layer follows from that layer's drawn shapes alone, on a grid that does not move. A later metal-only
 change is made on the routed database, before fill, and the stage runs again: on the layers that the change
@@ -411,27 +412,51 @@ for piece. The ECO revision is filled the same way after its change.
 Timing with fill
 ~~~~~~~~~~~~~~~~
 
-Sign-off extracts the routed database, which holds no fill. ``make fill-timing`` extracts the final database again
-with every fill rectangle as a wire of one grounded net, which bounds the load of floating fill from above, and
-times both extractions with the capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the
-fast one). It fails on any negative slack or load over the Liberty limit with fill. The fill adds 13.8% to the
-nominal capacitance of all nets, so the slow corner's scaling does not cover it. The figures below are the flow's
-own timer, in ns, from run r042.
+Sign-off extracts the routed database, which holds no fill. The fill adds 13.7% to the nominal capacitance of all
+nets, and raises a third of them (47,698 of 145,067) by more than the slow corner's factor of 1.12 (run r044), so
+that factor does not cover it. The repairs up to global routing also work on estimates, which read the worst paths
+about 0.1 ns better than the extraction of the routed layout (run r040). The base flow therefore repairs the layout
+once more after detailed routing, on an extraction that holds the fill.
 
-=================================== ================= ================= =================
-Worst slack                         Base, unfilled    Base, with fill   ECO, with fill
-=================================== ================= ================= =================
-setup, func, slow                   -0.055            -0.205            -0.186
-hold, func and shift, fast          +0.051            +0.053            +0.058
-SRAM read, setup at slow            +0.340            +0.367            +0.367
-loop L1 side, worst lane, slow      -0.055            -0.205            -0.059
-loop L2 side, worst lane, slow      +0.849            +0.732            +0.032
-drift update, worst lane, slow      +1.228            +1.111            +0.032
-=================================== ================= ================= =================
+Detailed routing writes ``detailed_route.odb`` and its DEF. The project's GDS and fill scripts lay the fill on that
+DEF, as they will on the final layout (make rule ``repair_fill``). The route repair stage (flow/route_repair.tcl) then
+extracts the layout twice with the kit's via resistance, as it stands and with every fill rectangle as a wire of one
+grounded net. The slow corner reads the extraction with fill times 1.12 and the fast corner the one without fill times
+0.88, so that setup is repaired on the larger load and hold on the smaller. The stage repairs slew and load with the
+flow's margins, setup to ``routed_setup_margin`` and hold to the flow's hold margin, keeping the drift update's
+reserve for the ECO as the earlier repairs do. It then routes the changed nets again and writes ``route.odb``, which
+the final stage, the ECO and every later step read. The procedures that it shares with the ECO's fix stage, the final
+extraction and ``make fill-timing`` are in flow/routed_timing.tcl.
 
-The check fails on the layouts of release 1.3. The flow's extraction, scaled, reads lane 2's L1 side 0.3 ns lower than
-sign-off's own extraction, which passes the base at +0.252 ns without fill (run r041), and with the fill's bound
-31 endpoints of the base and 17 of the ECO revision miss. The output of one inverter carries 367.8 fF against 300 fF.
+``routed_setup_margin`` is 0.1 ns. The repair's new and resized cells are routed again after it, and the final fill
+is laid on those new routes, neither of which the repair sees. In run r044 the base's worst setup slack with fill was
++0.100 ns after the repair and +0.100 ns on the final layout, and the ECO revision's +0.102 and +0.100 ns, so the
+two used at most 2 ps of the margin. The repair took the base from -0.216 to +0.100 ns with fill at the slow corner.
+It resized 52 cells and added 13 buffers for slew and load, resized 63 cells for setup and added 1,945 hold
+buffers.
+
+``make fill-timing`` checks the final database in the same way. It extracts it again with every fill rectangle as a
+wire of one grounded net, which bounds the load of floating fill from above, and times both extractions with the
+capacitance scaled as sign-off scales it. It fails on any negative slack, and on any load or slew over its Liberty
+limit, with fill. In mode ``shift`` it sets apart ``scan_en``'s paths to the 96 scan enable pins of ``reg_clk`` and
+shows them on a row that it does not judge. These paths are crossings held to one ``clk`` period, which the port's
+budget of 12 ns alone exceeds, and they stand open in the sign-off's list of pending items. The figures below are
+the flow's own timer, in ns, from run r044.
+
+======================================================== ================= ================= =================
+Worst slack                                              Base, unfilled    Base, with fill   ECO, with fill
+======================================================== ================= ================= =================
+setup, func, slow                                        +0.198            +0.100            +0.100
+setup, shift, slow, ``scan_en`` to ``reg_clk`` set apart +6.462            +6.451            +6.450
+hold, func and shift, fast                               +0.062            +0.068            +0.066
+SRAM read, setup at slow                                 +0.341            +0.371            +0.370
+loop L1 side, worst lane, slow                           +0.211            +0.100            +0.100
+loop L2 side, worst lane, slow                           +0.847            +0.728            +0.156
+drift update, worst lane, slow                           +1.227            +1.112            +0.156
+======================================================== ================= ================= =================
+
+The check passes in both revisions. With fill every load and slew is within its Liberty limit, and the load nearest
+its limit is 12.2 fF on an SRAM output against 64 fF.
 
 RTL freeze
 ----------
@@ -456,7 +481,7 @@ still saturates the sum, so the saturation logic stands. ``truncate`` is one flo
 ``freeze``, and reaches the three lanes' L2 stage without a pipeline register because it changes only at a
 ``CONTROL`` write.
 
-The layout change is a script on the routed base database (``make REVISION=eco``):
+The layout change is a script on the base's repaired routed database, ``route.odb`` (``make REVISION=eco``):
 
 1. The patched RTL is synthesized again with the base revision's settings. Register names match the base's.
 2. flow/eco_patch.py finds the patch by matching nets of the base netlist and the new one. Both are simulated on
@@ -474,12 +499,14 @@ The layout change is a script on the routed base database (``make REVISION=eco``
    nets again and puts the fill back.
 4. flow/eco_fix.tcl extracts the routed wires and repairs the misses that they show, then routes the nets that the
    repair changed. The repair of step 3 works on placement estimates, and one new net that legalization had
-   stretched to 307 fF made the first sign-off run miss by 7 ps (run r014). Each corner reads the extraction with
-   its capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the fast one) and with the kit's via
-   resistance. The repair works on the new cells and buffers first. The combinational base cells of the paths that
-   then stay under the setup margin are freed to be resized and legalized, within the bound on changed base cells
-   below. On the layout with the spare gates, new loads on a register output and rerouted base nets had slowed a
-   register read path of base cells alone past its slack (run r017).
+   stretched to 307 fF made the first sign-off run miss by 7 ps (run r014). The wires are extracted as in the route
+   repair (Timing with fill), with the fill that the GDS and fill scripts lay on the ECO's routed DEF. The slow
+   corner reads the extraction with fill times 1.12 and the fast corner the one without fill times 0.88. The repair
+   works on the new cells and buffers first, setup to ``routed_setup_margin``. The combinational base cells of the
+   paths that then stay under that margin are freed to be resized and legalized, within the bound on changed base
+   cells below. On the layout with the spare gates, new loads on a register output and rerouted base nets had slowed
+   a register read path of base cells alone past its slack (run r017). In run r044 the stage freed 81 base cells and
+   ended at +0.102 ns of setup slack with fill.
 5. flow/eco_netlist.tcl makes the same change on the base's synthesized netlist. The sign-off's equivalence
    compares the ECO layout with this netlist, whose unchanged logic has the structure of the base layout's. Against
    the resynthesized netlist, one bit of a rate converter's multiplier stayed undecided.
@@ -490,7 +517,7 @@ the read data holder. Until run r019 the patch replaced the changed registers' w
 removed 2,851 base cells and routed 11,111 nets again for a one-bit rounding term.
 
 The macros, the clock tree and the base's scan order stay as they were. The requirement of at most 2% of the base's
-cells changed (2,849 of the 142,497 placed cells of the base, fill aside) stands as a goal of the
+cells changed (2,889 of the 144,455 placed cells of the base, fill and SRAMs aside, run r044) stands as a goal of the
 ECO's sign-off configuration, which counts moved, resized and removed base cells. Our own check holds the macro
 placements and the scan order to the base.
 

@@ -320,5 +320,6 @@ shift through all 16 chains on the final netlist (``make check-scan``), unknown 
 states on the RTL and netlists (``make check-reset-x``), clock insertion and skew at every corner and mode
 (``make check-clocks``), equivalence of the final netlist with the RTL (``make equiv-layout``), the floorplan and
 scan targets (``make check-floorplan``), the final layout's macros, supplies, wires and slack (``make check-flow``),
-the hand-off views (``make check-views``), and for the ECO revision the macro placements and scan order against
-the base (``make REVISION=eco check-eco-frozen``, rejecting two flops of a chain that trade places).
+the hand-off views of both revisions, including each model's minimum clock periods (``make check-views``), and for
+the ECO revision the macro placements and scan order against the base (``make REVISION=eco check-eco-frozen``,
+rejecting two flops of a chain that trade places).
