@@ -43,3 +43,4 @@ r041,2026-12-28,7d90132,sign-off of release 1.3 from a fresh clone with --record
 r042,2026-12-28,61e9dca,denser Metal2 and Metal3 fill; LVS and the kit's main and density rules on both filled GDS (clean but AFil.g and TM2.c; extra rules not run); hand-off collected,3,n/a,n/a,n/a,n/a,0,n/a
 r043,2026-12-28,61e9dca,extra rule decks on the base's filled GDS (stopped at the session's end; extra0 without a verdict; all other decks clean but AFil.g and TM2.c),3,n/a,n/a,n/a,n/a,0,n/a
 r044,2026-12-28,423926a,repair on the routed layouts with their fill (route repair stage and ECO fix on filled x 1.12 extraction; make fill-timing passes in both; slow models clk minimum period 7.494 ns),3,0.261,0.000,0.068,1223,0,4245655
+r045,2026-12-28,423926a,sign-off of release 1.4 from a fresh clone with --record (SIGNOFF OPEN twice: only scan_en's 96 reg_clk pins in mode shift; own checks passed),3,0.361,n/a,0.072,0,0,4245655
