@@ -10,15 +10,14 @@ flow timing analyzer interface. These notes cover what the chip needs to place, 
 These notes go with release 1.4 of both revisions, the base revision ``mfta`` and the ECO revision ``mfta_eco``.
 Release 1.4 has the RTL of release 1.3 and new layouts, which run r044 made at commit ``423926a``. Up to detailed
 routing they are release 1.3's layouts of run r040. A stage after detailed routing then repairs them on their
-extraction with the metal fill (Media flow timing analyzer specification, Timing with fill). Release 1.3's sign-off
-is run r041, and release 1.4's is run r045 (Sign-off state and open points). Release 1.2's revisions ``mfta_alarm``
-and ``mfta_eco_alarm`` are no longer built, and their notes stand in this file at commit ``b449315`` (run r038).
+extraction with the metal fill (Media flow timing analyzer specification, Timing with fill). Release 1.2's revisions
+``mfta_alarm`` and ``mfta_eco_alarm`` are no longer built, and their notes stand in this file at commit ``b449315``
+(run r038).
 
 Figures in these notes come from run r044's layouts unless another run is named: the views of ``make views`` and
 ``make REVISION=eco views``, the flow's reports, and ``make model-figures``, ``make check-handoff-sdc`` and ``make
-fill-timing`` in each revision. Sign-off has not yet timed these layouts. Figures of sign-off's timing come from a
-sign-off subset on release 1.3's base layout of run r040 (``signoff run signoff/mfta.toml --only
-slack,constrained,exceptions,sdc``), called r040's sign-off subset below.
+fill-timing`` in each revision. Sign-off's figures come from release 1.4's sign-off run r045, which made the same
+layouts again (Sign-off state and open points).
 
 Views
 -----
@@ -64,9 +63,9 @@ resistances stay as extracted. The typical SPEF is the extraction itself. The vi
 first 1,000 nets of each file with the typical one's and found 1.1200 and 0.8800 in both revisions.
 
 The SPEFs are the flow's extraction. Sign-off extracts the layout again with the same rules. On five port nets that
-we compared (``clk``, ``rec_valid``, ``rec_ready``, ``evt_valid`` and ``reg_ack``), the flow's totals on r040's base
-layout came out 1.1 to 7.5% above those of sign-off's typical extraction in r040's sign-off subset. We have not
-compared them on r044's layouts, nor the whole files.
+we compared (``clk``, ``rec_valid``, ``rec_ready``, ``evt_valid`` and ``reg_ack``), the flow's totals came out 1.1 to
+7.5% above those of sign-off's typical extraction in run r045, in both revisions. We have not compared the whole
+files.
 
 The SPEFs hold no fill, as sign-off's extraction holds none. The fill's load is bounded separately (Metal fill
 below).
@@ -287,7 +286,7 @@ Static drop is limited to 2.5% per rail in all, shared between the chip and the 
 the block's own drop stays under 1% of 1.20 V even when each strap is fed only at its ends (about 11 mV at 0.3 W),
 which leaves most of the limit to the chip. A TopMetal2 grid that crosses every strap feeds it along its length and
 lowers that figure. Sign-off analyses the static drop of these layouts with ideal supplies at the TopMetal1 pins
-(run r041).
+(run r045).
 
 Metal fill
 ----------
@@ -296,9 +295,9 @@ The block's GDS carries its own metal fill on Metal1 to Metal5 and TopMetal1 (Me
 specification, Metal fill). The chip's fill must stay out of the block's outline on those layers, and TopMetal2 over
 the block is the chip's to use and fill. There is no fill over the SRAMs and 2 um around them, within 5 um of a pin,
 or in a 2 um band along the block's edge, so the chip's wires can reach the pins at the kit's spacing. Fill is
-floating. LVS and the kit's main rules are part of sign-off (run r045). The kit's density deck has not yet been run
-on the filled GDS files of r044. On those of release 1.3 LVS passed, and the kit's main and density rules found nothing
-but the chip's AFil.g and TM2.c, in both revisions (run r042).
+floating. LVS and the kit's main rules, which sign-off runs, passed on the filled GDS files of both revisions (run
+r045). The kit's density deck has not yet been run on those files. On those of release 1.3 LVS passed, and the kit's
+main and density rules found nothing but the chip's AFil.g and TM2.c, in both revisions (run r042).
 
 With its fill, the block's global densities are the following, in % of its outline. They are the fill stage's own
 count of drawn and fill area (the fill report of each revision, the ECO's within 0.1 of the base's), not the kit's
@@ -498,11 +497,9 @@ Scan enable in mode shift
 ``shift`` it has no case value and is timed against ``clk`` with the budget of the other test inputs, 30% of the
 40 ns period (12 ns), counted from the mean clock arrival at the registers. Of its pins, 96 are in the ``reg_clk``
 domain (the register port's 85 scan flops and 11 clock gates) and the rest in the ``clk`` domain. The figures are
-sign-off's on release 1.3's base layout, from the timing reports and the endpoint table of mode ``shift`` in r040's
-sign-off subset, with the port's slack in the flow's own timer and extraction from ``make views`` on that layout
-beside them. There the ECO revision's flow figures were within 12 ps of the base's. Sign-off has not yet timed mode
-``shift`` on r044's layouts, on which the flow's timer reads the worst slack at the ``reg_clk`` pins as -13.549 ns at
-slow without fill, against -14.438 ns on r040's (``make fill-timing``, Metal fill).
+the base's in sign-off run r045, from the worst path to a ``reg_clk`` pin in the timing reports of mode ``shift`` and
+from that mode's endpoint table, with the port's slack in the flow's own timer and extraction (``make
+check-handoff-sdc``) beside them. The ECO revision's figures differ from the base's by 31 ps at most.
 
 .. list-table::
    :header-rows: 1
@@ -511,39 +508,40 @@ slow without fill, against -14.438 ns on r040's (``make fill-timing``, Metal fil
    * - Figure
      - Slow
      - Fast
-   * - Latest arrival after the pin, of the paths that sign-off's reports print (``clockgate$_39``)
-     - 8.689 ns
-     - 3.227 ns
+   * - Arrival after the pin at the worst ``reg_clk`` pin (scan enable of ``u_reg_port.held_wdata[28]``)
+     - 6.303 ns
+     - 2.291 ns
    * - Worst setup slack at the ``clk`` pins
-     - 17.694 ns
-     - 23.927 ns
+     - 18.745 ns
+     - 24.342 ns
    * - Worst hold slack at the ``clk`` pins
-     - 2.146 ns
+     - 2.145 ns
      - 0.756 ns
    * - Worst setup slack at the ``reg_clk`` pins, against the crossing bound
-     - -14.356 ns
-     - -8.190 ns
+     - -13.444 ns
+     - -7.840 ns
    * - Worst setup / hold slack of the port, flow's timer and extraction
-     - -14.451 / 2.038 ns
-     - -8.251 / 0.692 ns
+     - -13.549 / 2.038 ns
+     - -7.906 / 0.692 ns
 
 At the ``reg_clk`` pins the paths from ``scan_en`` are crossings, and the constraints hold every crossing to one
 ``clk`` period (7.692 ns, Register port crossing). The 12 ns budget alone exceeds that bound, so these 96 pins miss it
-by 14.356 ns at the slow corner in sign-off (10.433 ns typical, 8.190 ns fast), whatever the tree's delay. This is an
+by 13.444 ns at the slow corner in sign-off (9.886 ns typical, 7.840 ns fast), whatever the tree's delay. This is an
 open item of both revisions (Sign-off state and open points). Every scan enable pin of ``clk`` meets its budget.
 
-The tester must therefore settle ``scan_en`` at the block's pin at least 8.3 ns before the next rising edge of either
-clock at the block's pins. We derive this at the slow corner, which needs the most:
+The tester must therefore settle ``scan_en`` at the block's pin at least 7.4 ns before the next rising edge of either
+clock at the block's pins. We derive this from the figures of run r045 at the slow corner, which needs the most:
 
 - ``clk`` pins: the budget puts ``scan_en`` at its pin 14.437 ns after the ``clk`` edge at the pin (12 ns after the
-  reference register's clock), and the worst pin has 17.694 ns of slack beyond that, so ``scan_en`` must settle
-  40 - 14.437 - 17.694 = 7.869 ns before the next edge.
-- ``reg_clk`` pins: the tree and the setup time take 7.611 ns from the pin (the bound of 7.692 ns, less the slack of
-  -14.356 ns and the pin arrival of 14.437 ns). With ``reg_clk``'s setup uncertainty of 0.6 ns, ``scan_en`` must settle
-  8.211 ns before the next ``reg_clk`` edge, taking no credit for ``reg_clk``'s own tree delay.
+  reference register's clock), and the worst pin has 18.745 ns of slack beyond that, so ``scan_en`` must settle
+  40 - 14.437 - 18.745 = 6.818 ns before the next edge.
+- ``reg_clk`` pins: the tree and the setup time take 6.699 ns from the pin (the bound of 7.692 ns, less the slack of
+  -13.444 ns and the pin arrival of 14.437 ns). With ``reg_clk``'s setup uncertainty of 0.6 ns, ``scan_en`` must settle
+  7.299 ns before the next ``reg_clk`` edge, taking no credit for ``reg_clk``'s own tree delay.
 
-We round the larger of the two up to 8.3 ns. At the fast corner the same terms give 2.978 and 3.387 ns. These
-figures are those of r040's layout and have not been derived again on r044's.
+In the ECO revision the same terms give 6.844 and 7.329 ns, from slacks of 18.718 and -13.475 ns and a pin arrival
+of 14.438 ns. We round the largest, the ECO revision's 7.329 ns, up to 7.4 ns. At the fast corner the same terms give
+2.562 and 3.036 ns in the base and 2.572 and 3.048 ns in the ECO revision.
 
 For hold, the constraints let ``scan_en`` change from the reference register's clock arrival after each ``clk`` edge
 (its minimum input delay is 0), and the ``clk`` pins then keep the hold slack of the table. Hold at the ``reg_clk``
@@ -565,13 +563,15 @@ block. The host must follow the handshake of the Media flow timing analyzer inte
 Sign-off state and open points
 ------------------------------
 
-The sign-off of release 1.4 is run r045, which builds both revisions from a fresh clone and checks them on the
-filled GDS. The state of every target is in the README (mfta: media flow timing analyzer, Targets and results). For
-integration the open points are:
+The sign-off of release 1.4 is run r045, which built both revisions from a fresh clone of commit ``423926a`` and
+checked them on the filled GDS. In both revisions every check passed but the slack of mode ``shift``, the first open
+point below, so release 1.4 is not signed off. The state of every target is in the README (mfta: media flow timing
+analyzer, Targets and results). For integration the open points are:
 
-- At the 96 ``reg_clk`` scan enable pins, ``scan_en``'s paths miss the crossing bound of mode ``shift`` by 14.356 ns
-  at the slow corner in both revisions (Scan enable in mode shift). The miss stands in the sign-off's list of pending
-  items with its figure. The tester must keep to the settling time given there.
+- At the 96 ``reg_clk`` scan enable pins, ``scan_en``'s paths miss the crossing bound of mode ``shift`` at the slow
+  corner by 13.444 ns in the base and 13.475 ns in the ECO revision (Scan enable in mode shift). The miss stands in
+  the sign-off's list of pending items, whose row leaves the figures to the run records. The tester must keep to
+  the settling time given there.
 - TopMetal2 and Activ are the chip's to fill (Metal fill). The kit's extra rule decks and its density deck have not
   been run on r044's GDS files.
 - Sign-off times the block without its fill, whose load only the flow's own timer bounds (Metal fill).

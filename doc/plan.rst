@@ -356,9 +356,9 @@ the growth measured on the first layout (r008):
 - bands: the core height less the three rows, their 20 um pin-edge halos and the two 10 um halos
   between rows 1 and 2 (654 um), shared out equally, 471 um a lane.
 
-The outline has been held since. The sources of release 1.3, whose issue stages keep 55-bit last arrivals, fill it to
-66.0% with 2.880 mm2 of cells in the final layout (sign-off run r041), and our own floorplan check holds the final
-layout to 66% within 3 points.
+The outline has been held since. The sources since release 1.3, whose issue stages keep 55-bit last arrivals, fill it
+to 66.2% with 2.895 mm2 of cells in the base's final layout (sign-off run r045), and our own floorplan check holds the
+final layout to 66% within 3 points.
 Halos are 20 um on pin edges and 10 um elsewhere, with soft blockages in the channels of row 0 and
 of the pair of rows 1 and 2. Macros sit on the manufacturing grid in R0 or MX only.
 

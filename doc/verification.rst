@@ -45,8 +45,8 @@ Run                 What it covers
 =================== ====================================================================================
 
 The sign-off command runs the bench on the RTL, on the synthesized and on the final netlist, measures line and
-branch coverage and draws mutants. Sign-off run r041 measured 99.6% of lines (778 of 781) and 99.1% of branches
-(319 of 322) on the present sources, in the base and in the ECO revision.
+branch coverage and draws mutants. On the present sources sign-off run r045 measured 99.6% of lines (778 of 781 in
+the base, 780 of 783 in the ECO revision) and 99.1% of branches (319 of 322 in both).
 
 Long silences
 ~~~~~~~~~~~~~
@@ -116,11 +116,11 @@ commit ``b449315``.
 Mutants
 -------
 
-In sign-off run r041 the default draw on the present sources caught 30 of 30 mutants over all modules (mutants 16
+In sign-off run r045 the default draw on the present sources caught 30 of 30 mutants over all modules (mutants 16
 and 30 set aside by the command's rule and drawn again) and 17 of 20 control mutants in the base, and 29 of 30 and 17
 of 20 in the ECO revision, where mutant 16 survived. The control survivors are the same three in both: the histogram
 engine's ``op_busy_q`` and ``op_write_q`` without reset and the rate converter's ``issue_host`` inverted in
-``rate_write``, numbered 104, 105 and 106 in r041's draw and 105, 106 and 107 in earlier draws and below, which the
+``rate_write``, numbered 104, 105 and 106 in r045's draw and 105, 106 and 107 in earlier draws and below, which the
 bars allow. Mutant 16 is listed under Known gaps. The runs named below reach each control
 survivor, as prints in a scratch copy of the RTL with the mutation in the named instance showed, and with the mutation
 made by hand every run passed in Verilator and in the four-state simulator. For each of them we have a proof that no
@@ -276,7 +276,7 @@ runs:
 
 On the ECO RTL every run passed, with 99.6% of lines and 99.1% of branches covered, and the default mutant draw
 caught 30 of 30 and 17 of 20 control mutants (whole sign-off runs r015 and r019). The three control survivors are
-those of the base listed above. On the present sources sign-off run r041 gave the figures under Mutants above.
+those of the base listed above. On the present sources sign-off run r045 gave the figures under Mutants above.
 No drawn mutant fell in the rounding logic, so eleven were forced by hand. Ten were caught (``features`` or
 ``core_reset``). The eleventh masks the rounding bit with the 17-bit fit of the step, which changes nothing, because a
 step that does not fit saturates whatever is added. The ECO testbench on the base RTL fails in ``features``, for
@@ -303,7 +303,7 @@ Known gaps
 - The proofs of survivors 105 and 106 are a k-induction in two runs: a bounded base run of 74 steps from the reset
   and an induction step of depth 24 (above). The base runs take about 3 to 4 hours each on z3.
 - Survivor 16 (lane 0's ``host_op`` register without reset) has no proof of our own and no test that shows it. It
-  survived the ECO revision's draw in run r041, where the base's draw set it aside by the command's rule. In the
+  survived the ECO revision's draw in run r045, where the base's draw set it aside by the command's rule. In the
   release run r038 the command's proof of it ended without a verdict in ``mfta`` and ``mfta_alarm``, and it proved
   the same mutant of the same source file equivalent in ``mfta_eco``. A comparison of two copies of lane 0 on
   ABC's ``pdr``, with the SRAM ports shared, was tried and reached no verdict, so it is not in tb/mutants: every user
