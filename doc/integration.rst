@@ -296,12 +296,10 @@ specification, Metal fill). The chip's fill must stay out of the block's outline
 the block is the chip's to use and fill. There is no fill over the SRAMs and 2 um around them, within 5 um of a pin,
 or in a 2 um band along the block's edge, so the chip's wires can reach the pins at the kit's spacing. Fill is
 floating. LVS and the kit's main rules, which sign-off runs, passed on the filled GDS files of both revisions (run
-r045). The kit's density deck has not yet been run on those files. On those of release 1.3 LVS passed, and the kit's
-main and density rules found nothing but the chip's AFil.g and TM2.c, in both revisions (run r042).
+r045), and the kit's density deck found nothing on them but the chip's AFil.g and TM2.c (after run r045).
 
-With its fill, the block's global densities are the following, in % of its outline. They are the fill stage's own
-count of drawn and fill area (the fill report of each revision, the ECO's within 0.1 of the base's), not the kit's
-density deck.
+With its fill, the block's global densities are the following, in % of its outline, as the kit's density deck read
+the base (the ECO revision's within 0.1 of them, run r045).
 
 =========== ======= ======= ======= ======= ======= ========== ==========
 Layer       Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2
@@ -313,8 +311,8 @@ Kit's range 35-60   35-60   35-60   35-60   35-60   25-70      25-70
 The fill keeps 0.6 um from the block's own metal on Metal1, Metal4 and Metal5, above the kit's 0.42 um, to limit the
 load that it adds to signal wires. Metal2 and Metal3, the most routed, take the kit's 0.42 um, which they need to
 reach the global minimum of 35%. TopMetal2 (TM2.c) is the chip's layer. The block fills no front-end layers, so
-Activ's global density (AFil.g) is the chip's to meet as well. On release 1.3's GDS files the kit's density deck read
-Activ at 34.5% against 35% and GatPoly at 21.6% against its 15% (run r042).
+Activ's global density (AFil.g) is the chip's to meet as well. The kit's density deck reads Activ at 34.6% against
+35% and GatPoly at 21.5% against its 15% (run r045).
 
 The SPEFs and models do not include the fill's load. The flow repairs the routed layout on an extraction that holds
 the fill, and ``make fill-timing`` bounds the fill's load on the final layout. It adds every fill rectangle to the
@@ -572,8 +570,8 @@ analyzer, Targets and results). For integration the open points are:
   corner by 13.444 ns in the base and 13.475 ns in the ECO revision (Scan enable in mode shift). The miss stands in
   the sign-off's list of pending items, whose row leaves the figures to the run records. The tester must keep to
   the settling time given there.
-- TopMetal2 and Activ are the chip's to fill (Metal fill). The kit's extra rule decks and its density deck have not
-  been run on r044's GDS files.
+- TopMetal2 and Activ are the chip's to fill (Metal fill). The kit's extra rule decks have not been run on the GDS
+  files of release 1.4.
 - Sign-off times the block without its fill, whose load only the flow's own timer bounds (Metal fill).
 - The static drop is analysed with ideal supplies at the block's TopMetal1 pins; the chip's grid adds its own share.
 - The timing models cover the functional mode only.

@@ -75,5 +75,23 @@ cycles after the resets were asserted), scan shift through all 16 chains, clock 
 and mode (``clk`` latest 2.411 ns and skew 0.429 ns at slow with the SRAMs, nominal, without derates), equivalence of
 both netlists with the RTL, and for the ECO revision the frozen base and the patched netlist.
 
-Not run here: the kit's extra rules, a release run with ``--release``, which the open item would fail. The density
-deck and the hand-off ran afterwards in the same clone (below).
+Density and hand-off
+--------------------
+
+Afterwards, in the same clone, ``make handoff`` collected both revisions' views (sums in runs/r045_handoff.sha256;
+the GDS files have the same sha256 as the working build's of run r044), and the kit's main and density rules ran on
+each filled GDS (``signoff run signoff/mfta_density.toml --only drc -j 6``, then ``mfta_eco_density``), 18:06 to
+18:35 and 18:35 to 18:58. Both end in SIGNOFF FAIL on the chip's two global rules alone, as in run r042::
+
+    fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1560.24, 1045.17) in mfta
+    fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1560.24, 1045.17) in mfta
+
+=========== ===== ======= ====== ====== ====== ====== ====== =========
+Global %    Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+=========== ===== ======= ====== ====== ====== ====== ====== =========
+mfta        34.55 21.51   40.57  38.24  37.50  47.64  42.18  35.07
+mfta_eco    34.57 21.49   40.56  38.21  37.49  47.58  42.12  35.07
+kit's range 35-55 >= 15   35-60  35-60  35-60  35-60  35-60  25-70
+=========== ===== ======= ====== ====== ====== ====== ====== =========
+
+Not run here: the kit's extra rules, and a release run with ``--release``, which the open item would fail.
